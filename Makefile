@@ -41,7 +41,7 @@ lane-floorplan: lane-synth
 	  flow/common/liberty.tcl flow/common/scan_swap.tcl "$(LANE_FLOORPLAN_ENV)" \
 	  -- env $(LANE_ENV) $(LANE_FLOORPLAN_ENV) openroad -no_init -exit flow/mlse_lane/floorplan.tcl
 
-LANE_PDN_ENV = STRAP_PITCH=4.032 STRAP_WIDTH_MACRO=0.6
+LANE_PDN_ENV = STRAP_PITCH=4.032 STRAP_WIDTH=0.216
 
 .PHONY: lane-pdn
 lane-pdn: lane-floorplan
@@ -49,7 +49,10 @@ lane-pdn: lane-floorplan
 	  -- env $(LANE_ENV) $(LANE_PDN_ENV) openroad -no_init -exit flow/mlse_lane/pdn.tcl
 
 # The block budget is the specification's 34 mW, of which 24 mW are in the macros.
-LANE_DROP_ENV = SUPPLY_V=0.7 MACRO_MW=3.0 BLOCK_MW=34 FEED_STEP=10 DROP_LIMIT_PCT=1.0
+# The feed rows are those of the top's M8 straps over the partition, which
+# the top's floorplan check compares.
+LANE_FEED_ROWS = FEED_PITCH=9.565 FEED_VDD=3.175 FEED_VSS=5.975
+LANE_DROP_ENV = SUPPLY_V=0.7 MACRO_MW=3.0 BLOCK_MW=34 DROP_LIMIT_PCT=1.0 $(LANE_FEED_ROWS)
 
 .PHONY: lane-drop
 lane-drop: lane-pdn
@@ -95,6 +98,17 @@ lane-route: lane-cts
 	@$(STAGE) 5_2_route $(LANE_DIR) $(LANE_DIR)/5_1_grt.hash flow/mlse_lane/detail_route.tcl \
 	  -- env $(LANE_ENV) openroad -no_init -exit flow/mlse_lane/detail_route.tcl
 
+# Setup and hold are repaired once more on the extracted layout, with margin
+# for the difference between the flow's and sign-off's parasitics.
+LANE_ECO_ENV = SDC_FILE=constraints/mlse_lane/flow.sdc CORNERS="slow fast" HOLD_MARGIN_PS=8 LAYER_ADJUSTMENT=0.25
+
+.PHONY: lane-eco
+lane-eco: lane-route
+	@$(STAGE) 5_3_eco $(LANE_DIR) $(LANE_DIR)/5_2_route.hash flow/mlse_lane/eco.tcl \
+	  flow/common/corners.tcl flow/common/read_constraints.tcl constraints/mlse_lane/flow.sdc \
+	  constraints/mlse_lane/func.sdc '$(LANE_ECO_ENV)' \
+	  -- env $(LANE_ENV) $(LANE_ECO_ENV) openroad -no_init -exit flow/mlse_lane/eco.tcl
+
 LANE_FINAL_ENV = SDC_FILE=constraints/mlse_lane/flow.sdc CORNERS="slow fast"
 LANE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -103,8 +117,8 @@ LANE_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
 
 # The histogram macro has no layout in the kit, so it stays an empty cell.
 .PHONY: lane-final
-lane-final: lane-route
-	@$(STAGE) 6_final $(LANE_DIR) $(LANE_DIR)/5_2_route.hash flow/mlse_lane/final.tcl \
+lane-final: lane-eco
+	@$(STAGE) 6_final $(LANE_DIR) $(LANE_DIR)/5_3_eco.hash flow/mlse_lane/final.tcl \
 	  '$(LANE_FINAL_ENV)' \
 	  -- env $(LANE_ENV) $(LANE_FINAL_ENV) openroad -no_init -exit flow/mlse_lane/final.tcl
 	@$(STAGE) 6_gds $(LANE_DIR) $(LANE_DIR)/6_final.hash \
@@ -154,6 +168,14 @@ lane-check-floorplan: lane-place
 	cmp $(LANE_DIR)/reports/power_sources.toml signoff/mlse_lane.power.toml \
 	  || { echo "signoff/mlse_lane.power.toml is out of date: make lane-power-sources"; exit 1; }
 
+# The top's floorplan is held to the specification's outline, keep-out,
+# channels and pin sides as soon as it exists.
+TOP_CHECK_DB ?= $(BUILD)/mlse_monitor/2_2_pdn.odb
+
+.PHONY: top-check-floorplan
+top-check-floorplan: top-floorplan
+	env TOP_DB=$(TOP_CHECK_DB) $(LANE_FEED_ROWS) openroad -no_init -exit scripts/check_top_floorplan.tcl
+
 .PHONY: check-withdrawn
 check-withdrawn:
 	scripts/check_withdrawn.sh rtl $(BUILD)
@@ -168,7 +190,7 @@ ci-lane: lane-place lane-images lane-check-floorplan check-withdrawn lane-signof
 # Each project check is run once on an input that it must reject.
 SELFTEST_DIR := $(BUILD)/selftest
 .PHONY: check-selftest
-check-selftest: lane-place
+check-selftest: lane-place top-floorplan
 	@mkdir -p $(SELFTEST_DIR)
 	@! scripts/check_withdrawn.sh tests/cases/withdrawn_bad > $(SELFTEST_DIR)/withdrawn.log
 	@echo "check_withdrawn rejects tests/cases/withdrawn_bad"
@@ -195,6 +217,12 @@ check-selftest: lane-place
 	  grep -h "^Error" $(SELFTEST_DIR)/$$damage.log; \
 	done
 	@echo "the placed checks reject every bad input"
+	@env TOP_DB=$(BUILD)/mlse_monitor/2_2_pdn.odb OUT_DB=$(SELFTEST_DIR)/top_bad.odb \
+	  openroad -no_init -exit tests/cases/top_floorplan_bad/damage.tcl > $(SELFTEST_DIR)/top_damage.log 2>&1
+	@! env TOP_DB=$(SELFTEST_DIR)/top_bad.odb $(LANE_FEED_ROWS) openroad -no_init -exit scripts/check_top_floorplan.tcl \
+	  > $(SELFTEST_DIR)/top_floorplan.log 2>&1
+	@grep FAIL $(SELFTEST_DIR)/top_floorplan.log
+	@echo "check_top_floorplan rejects the damaged top floorplan"
 
 # continuous integration: function checks of both levels beside the lane's
 # flow through placement, the early sign-off of both levels and the project's
@@ -208,3 +236,4 @@ lane-bench:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+

@@ -1,7 +1,8 @@
 #!/bin/bash
 # continuous integration: sign-off function checks of both levels, the lane's
-# flow through placement with its checks, early sign-off of both levels and
-# the project's own tests; the last line counts the steps
+# flow through placement with its checks, early sign-off of both levels, the
+# top's floorplan check and the project's own tests; the last line counts the
+# steps
 set -u
 cd "$(dirname "$0")/.."
 logs=build/ci
@@ -34,6 +35,7 @@ top_function=$!
 
 step flow_lane make ci-lane THREADS=5
 step top_early make top-ci-early THREADS=4
+step top_floorplan make top-check-floorplan THREADS=4
 step project_tests tests/run_project_tests.sh tests/model_check.py tests/model_x_collision.sh \
   tests/lane_engines.sh tests/lane_latency.sh tests/top_four_state.sh
 

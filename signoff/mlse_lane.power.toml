@@ -2,866 +2,934 @@
 [power]
 mode = "func"
 sources.VDD = [
-  ["M5", 144.876, 91.110],
-  ["M5", 144.876, 101.110],
-  ["M5", 144.876, 111.110],
-  ["M5", 144.876, 121.110],
-  ["M5", 58.956, 91.253],
-  ["M5", 23.052, 91.253],
-  ["M5", 142.284, 6.965],
-  ["M5", 142.284, 16.965],
-  ["M5", 142.284, 26.965],
-  ["M5", 142.284, 36.965],
-  ["M5", 142.284, 46.965],
-  ["M5", 142.284, 56.965],
-  ["M5", 142.284, 66.965],
-  ["M5", 142.284, 76.965],
-  ["M5", 142.284, 86.965],
-  ["M5", 142.284, 96.965],
-  ["M5", 142.284, 106.965],
-  ["M5", 142.284, 116.965],
-  ["M5", 138.252, 6.965],
-  ["M5", 138.252, 16.965],
-  ["M5", 138.252, 26.965],
-  ["M5", 138.252, 36.965],
-  ["M5", 138.252, 46.965],
-  ["M5", 138.252, 56.965],
-  ["M5", 138.252, 66.965],
-  ["M5", 138.252, 76.965],
-  ["M5", 138.252, 86.965],
-  ["M5", 138.252, 96.965],
-  ["M5", 138.252, 106.965],
-  ["M5", 138.252, 116.965],
-  ["M5", 134.220, 6.965],
-  ["M5", 134.220, 16.965],
-  ["M5", 134.220, 26.965],
-  ["M5", 134.220, 36.965],
-  ["M5", 134.220, 46.965],
-  ["M5", 134.220, 56.965],
-  ["M5", 134.220, 66.965],
-  ["M5", 134.220, 76.965],
-  ["M5", 134.220, 86.965],
-  ["M5", 134.220, 96.965],
-  ["M5", 134.220, 106.965],
-  ["M5", 134.220, 116.965],
-  ["M5", 130.188, 6.965],
-  ["M5", 130.188, 16.965],
-  ["M5", 130.188, 26.965],
-  ["M5", 130.188, 36.965],
-  ["M5", 130.188, 46.965],
-  ["M5", 130.188, 56.965],
-  ["M5", 130.188, 66.965],
-  ["M5", 130.188, 76.965],
-  ["M5", 130.188, 86.965],
-  ["M5", 130.188, 96.965],
-  ["M5", 130.188, 106.965],
-  ["M5", 130.188, 116.965],
-  ["M5", 126.156, 6.965],
-  ["M5", 126.156, 16.965],
-  ["M5", 126.156, 26.965],
-  ["M5", 126.156, 36.965],
-  ["M5", 126.156, 46.965],
-  ["M5", 126.156, 56.965],
-  ["M5", 126.156, 66.965],
-  ["M5", 126.156, 76.965],
-  ["M5", 126.156, 86.965],
-  ["M5", 126.156, 96.965],
-  ["M5", 126.156, 106.965],
-  ["M5", 126.156, 116.965],
-  ["M5", 122.124, 6.965],
-  ["M5", 122.124, 16.965],
-  ["M5", 122.124, 26.965],
-  ["M5", 122.124, 36.965],
-  ["M5", 122.124, 46.965],
-  ["M5", 122.124, 56.965],
-  ["M5", 122.124, 66.965],
-  ["M5", 122.124, 76.965],
-  ["M5", 122.124, 86.965],
-  ["M5", 122.124, 96.965],
-  ["M5", 122.124, 106.965],
-  ["M5", 122.124, 116.965],
-  ["M5", 118.092, 6.965],
-  ["M5", 118.092, 16.965],
-  ["M5", 118.092, 26.965],
-  ["M5", 118.092, 36.965],
-  ["M5", 118.092, 46.965],
-  ["M5", 118.092, 56.965],
-  ["M5", 118.092, 66.965],
-  ["M5", 118.092, 76.965],
-  ["M5", 118.092, 86.965],
-  ["M5", 118.092, 96.965],
-  ["M5", 118.092, 106.965],
-  ["M5", 118.092, 116.965],
-  ["M5", 114.060, 6.965],
-  ["M5", 114.060, 16.965],
-  ["M5", 114.060, 26.965],
-  ["M5", 114.060, 36.965],
-  ["M5", 114.060, 46.965],
-  ["M5", 114.060, 56.965],
-  ["M5", 114.060, 66.965],
-  ["M5", 114.060, 76.965],
-  ["M5", 114.060, 86.965],
-  ["M5", 114.060, 96.965],
-  ["M5", 114.060, 106.965],
-  ["M5", 114.060, 116.965],
-  ["M5", 110.028, 6.972],
-  ["M5", 110.028, 16.972],
-  ["M5", 110.028, 26.972],
-  ["M5", 110.028, 36.972],
-  ["M5", 110.028, 46.972],
-  ["M5", 110.028, 56.972],
-  ["M5", 110.028, 66.972],
-  ["M5", 110.028, 76.972],
-  ["M5", 110.028, 86.972],
-  ["M5", 110.028, 96.972],
-  ["M5", 110.028, 106.972],
-  ["M5", 110.028, 116.972],
-  ["M5", 105.996, 6.965],
-  ["M5", 105.996, 16.965],
-  ["M5", 105.996, 26.965],
-  ["M5", 105.996, 36.965],
-  ["M5", 105.996, 46.965],
-  ["M5", 105.996, 56.965],
-  ["M5", 105.996, 66.965],
-  ["M5", 105.996, 76.965],
-  ["M5", 105.996, 86.965],
-  ["M5", 105.996, 96.965],
-  ["M5", 105.996, 106.965],
-  ["M5", 105.996, 116.965],
-  ["M5", 101.964, 6.965],
-  ["M5", 101.964, 16.965],
-  ["M5", 101.964, 26.965],
-  ["M5", 101.964, 36.965],
-  ["M5", 101.964, 46.965],
-  ["M5", 101.964, 56.965],
-  ["M5", 101.964, 66.965],
-  ["M5", 101.964, 76.965],
-  ["M5", 101.964, 86.965],
-  ["M5", 101.964, 96.965],
-  ["M5", 101.964, 106.965],
-  ["M5", 101.964, 116.965],
-  ["M5", 97.932, 6.965],
-  ["M5", 97.932, 16.965],
-  ["M5", 97.932, 26.965],
-  ["M5", 97.932, 36.965],
-  ["M5", 97.932, 46.965],
-  ["M5", 97.932, 56.965],
-  ["M5", 97.932, 66.965],
-  ["M5", 97.932, 76.965],
-  ["M5", 97.932, 86.965],
-  ["M5", 97.932, 96.965],
-  ["M5", 97.932, 106.965],
-  ["M5", 97.932, 116.965],
-  ["M5", 93.900, 6.965],
-  ["M5", 93.900, 16.965],
-  ["M5", 93.900, 26.965],
-  ["M5", 93.900, 36.965],
-  ["M5", 93.900, 46.965],
-  ["M5", 93.900, 56.965],
-  ["M5", 93.900, 66.965],
-  ["M5", 93.900, 76.965],
-  ["M5", 93.900, 86.965],
-  ["M5", 93.900, 96.965],
-  ["M5", 93.900, 106.965],
-  ["M5", 93.900, 116.965],
-  ["M5", 89.868, 6.965],
-  ["M5", 89.868, 16.965],
-  ["M5", 89.868, 26.965],
-  ["M5", 89.868, 36.965],
-  ["M5", 89.868, 46.965],
-  ["M5", 89.868, 56.965],
-  ["M5", 89.868, 66.965],
-  ["M5", 89.868, 76.965],
-  ["M5", 89.868, 86.965],
-  ["M5", 89.868, 96.965],
-  ["M5", 89.868, 106.965],
-  ["M5", 89.868, 116.965],
-  ["M5", 85.836, 6.965],
-  ["M5", 85.836, 16.965],
-  ["M5", 85.836, 26.965],
-  ["M5", 85.836, 36.965],
-  ["M5", 85.836, 46.965],
-  ["M5", 85.836, 56.965],
-  ["M5", 85.836, 66.965],
-  ["M5", 85.836, 76.965],
-  ["M5", 85.836, 86.965],
-  ["M5", 85.836, 96.965],
-  ["M5", 85.836, 106.965],
-  ["M5", 85.836, 116.965],
-  ["M5", 81.804, 6.965],
-  ["M5", 81.804, 16.965],
-  ["M5", 81.804, 26.965],
-  ["M5", 81.804, 36.965],
-  ["M5", 81.804, 46.965],
-  ["M5", 81.804, 56.965],
-  ["M5", 81.804, 66.965],
-  ["M5", 81.804, 76.965],
-  ["M5", 81.804, 86.965],
-  ["M5", 81.804, 96.965],
-  ["M5", 81.804, 106.965],
-  ["M5", 81.804, 116.965],
-  ["M5", 77.772, 6.965],
-  ["M5", 77.772, 16.965],
-  ["M5", 77.772, 26.965],
-  ["M5", 77.772, 36.965],
-  ["M5", 77.772, 46.965],
-  ["M5", 77.772, 56.965],
-  ["M5", 77.772, 66.965],
-  ["M5", 77.772, 76.965],
-  ["M5", 77.772, 86.965],
-  ["M5", 77.772, 96.965],
-  ["M5", 77.772, 106.965],
-  ["M5", 77.772, 116.965],
-  ["M5", 73.740, 6.972],
-  ["M5", 73.740, 16.972],
-  ["M5", 73.740, 26.972],
-  ["M5", 73.740, 36.972],
-  ["M5", 73.740, 46.972],
-  ["M5", 73.740, 56.972],
-  ["M5", 73.740, 66.972],
-  ["M5", 73.740, 76.972],
-  ["M5", 73.740, 86.972],
-  ["M5", 73.740, 96.972],
-  ["M5", 73.740, 106.972],
-  ["M5", 73.740, 116.972],
-  ["M5", 69.708, 6.965],
-  ["M5", 69.708, 16.965],
-  ["M5", 69.708, 26.965],
-  ["M5", 69.708, 36.965],
-  ["M5", 69.708, 46.965],
-  ["M5", 69.708, 56.965],
-  ["M5", 69.708, 66.965],
-  ["M5", 69.708, 76.965],
-  ["M5", 69.708, 86.965],
-  ["M5", 69.708, 96.965],
-  ["M5", 69.708, 106.965],
-  ["M5", 69.708, 116.965],
-  ["M5", 65.676, 6.965],
-  ["M5", 65.676, 16.965],
-  ["M5", 65.676, 26.965],
-  ["M5", 65.676, 36.965],
-  ["M5", 65.676, 46.965],
-  ["M5", 65.676, 56.965],
-  ["M5", 65.676, 66.965],
-  ["M5", 65.676, 76.965],
-  ["M5", 65.676, 86.965],
-  ["M5", 65.676, 96.965],
-  ["M5", 65.676, 106.965],
-  ["M5", 65.676, 116.965],
-  ["M5", 61.644, 6.965],
-  ["M5", 61.644, 16.965],
-  ["M5", 61.644, 26.965],
-  ["M5", 61.644, 36.965],
-  ["M5", 61.644, 46.965],
-  ["M5", 61.644, 56.965],
-  ["M5", 61.644, 66.965],
-  ["M5", 61.644, 76.965],
-  ["M5", 61.644, 86.965],
-  ["M5", 61.644, 96.965],
-  ["M5", 61.644, 106.965],
-  ["M5", 61.644, 116.965],
-  ["M5", 57.612, 6.965],
-  ["M5", 57.612, 16.965],
-  ["M5", 57.612, 26.965],
-  ["M5", 57.612, 36.965],
-  ["M5", 57.612, 46.965],
-  ["M5", 57.612, 56.965],
-  ["M5", 57.612, 66.965],
-  ["M5", 57.612, 76.965],
-  ["M5", 57.612, 86.965],
-  ["M5", 57.612, 96.965],
-  ["M5", 57.612, 106.965],
-  ["M5", 57.612, 116.965],
-  ["M5", 53.580, 6.965],
-  ["M5", 53.580, 16.965],
-  ["M5", 53.580, 26.965],
-  ["M5", 53.580, 36.965],
-  ["M5", 53.580, 46.965],
-  ["M5", 53.580, 56.965],
-  ["M5", 53.580, 66.965],
-  ["M5", 53.580, 76.965],
-  ["M5", 53.580, 86.965],
-  ["M5", 53.580, 96.965],
-  ["M5", 53.580, 106.965],
-  ["M5", 53.580, 116.965],
-  ["M5", 49.548, 6.965],
-  ["M5", 49.548, 16.965],
-  ["M5", 49.548, 26.965],
-  ["M5", 49.548, 36.965],
-  ["M5", 49.548, 46.965],
-  ["M5", 49.548, 56.965],
-  ["M5", 49.548, 66.965],
-  ["M5", 49.548, 76.965],
-  ["M5", 49.548, 86.965],
-  ["M5", 49.548, 96.965],
-  ["M5", 49.548, 106.965],
-  ["M5", 49.548, 116.965],
-  ["M5", 45.516, 6.965],
-  ["M5", 45.516, 16.965],
-  ["M5", 45.516, 26.965],
-  ["M5", 45.516, 36.965],
-  ["M5", 45.516, 46.965],
-  ["M5", 45.516, 56.965],
-  ["M5", 45.516, 66.965],
-  ["M5", 45.516, 76.965],
-  ["M5", 45.516, 86.965],
-  ["M5", 45.516, 96.965],
-  ["M5", 45.516, 106.965],
-  ["M5", 45.516, 116.965],
-  ["M5", 41.484, 6.972],
-  ["M5", 41.484, 16.972],
-  ["M5", 41.484, 26.972],
-  ["M5", 41.484, 36.972],
-  ["M5", 41.484, 46.972],
-  ["M5", 41.484, 56.972],
-  ["M5", 41.484, 66.972],
-  ["M5", 41.484, 76.972],
-  ["M5", 41.484, 86.972],
-  ["M5", 41.484, 96.972],
-  ["M5", 41.484, 106.972],
-  ["M5", 41.484, 116.972],
-  ["M5", 37.452, 6.972],
-  ["M5", 37.452, 16.972],
-  ["M5", 37.452, 26.972],
-  ["M5", 37.452, 36.972],
-  ["M5", 37.452, 46.972],
-  ["M5", 37.452, 56.972],
-  ["M5", 37.452, 66.972],
-  ["M5", 37.452, 76.972],
-  ["M5", 37.452, 86.972],
-  ["M5", 37.452, 96.972],
-  ["M5", 37.452, 106.972],
-  ["M5", 37.452, 116.972],
-  ["M5", 33.420, 6.965],
-  ["M5", 33.420, 16.965],
-  ["M5", 33.420, 26.965],
-  ["M5", 33.420, 36.965],
-  ["M5", 33.420, 46.965],
-  ["M5", 33.420, 56.965],
-  ["M5", 33.420, 66.965],
-  ["M5", 33.420, 76.965],
-  ["M5", 33.420, 86.965],
-  ["M5", 33.420, 96.965],
-  ["M5", 33.420, 106.965],
-  ["M5", 33.420, 116.965],
-  ["M5", 29.388, 6.965],
-  ["M5", 29.388, 16.965],
-  ["M5", 29.388, 26.965],
-  ["M5", 29.388, 36.965],
-  ["M5", 29.388, 46.965],
-  ["M5", 29.388, 56.965],
-  ["M5", 29.388, 66.965],
-  ["M5", 29.388, 76.965],
-  ["M5", 29.388, 86.965],
-  ["M5", 29.388, 96.965],
-  ["M5", 29.388, 106.965],
-  ["M5", 29.388, 116.965],
-  ["M5", 25.356, 6.965],
-  ["M5", 25.356, 16.965],
-  ["M5", 25.356, 26.965],
-  ["M5", 25.356, 36.965],
-  ["M5", 25.356, 46.965],
-  ["M5", 25.356, 56.965],
-  ["M5", 25.356, 66.965],
-  ["M5", 25.356, 76.965],
-  ["M5", 25.356, 86.965],
-  ["M5", 25.356, 96.965],
-  ["M5", 25.356, 106.965],
-  ["M5", 25.356, 116.965],
-  ["M5", 21.324, 6.965],
-  ["M5", 21.324, 16.965],
-  ["M5", 21.324, 26.965],
-  ["M5", 21.324, 36.965],
-  ["M5", 21.324, 46.965],
-  ["M5", 21.324, 56.965],
-  ["M5", 21.324, 66.965],
-  ["M5", 21.324, 76.965],
-  ["M5", 21.324, 86.965],
-  ["M5", 21.324, 96.965],
-  ["M5", 21.324, 106.965],
-  ["M5", 21.324, 116.965],
-  ["M5", 17.292, 6.965],
-  ["M5", 17.292, 16.965],
-  ["M5", 17.292, 26.965],
-  ["M5", 17.292, 36.965],
-  ["M5", 17.292, 46.965],
-  ["M5", 17.292, 56.965],
-  ["M5", 17.292, 66.965],
-  ["M5", 17.292, 76.965],
-  ["M5", 17.292, 86.965],
-  ["M5", 17.292, 96.965],
-  ["M5", 17.292, 106.965],
-  ["M5", 17.292, 116.965],
-  ["M5", 13.260, 6.965],
-  ["M5", 13.260, 16.965],
-  ["M5", 13.260, 26.965],
-  ["M5", 13.260, 36.965],
-  ["M5", 13.260, 46.965],
-  ["M5", 13.260, 56.965],
-  ["M5", 13.260, 66.965],
-  ["M5", 13.260, 76.965],
-  ["M5", 13.260, 86.965],
-  ["M5", 13.260, 96.965],
-  ["M5", 13.260, 106.965],
-  ["M5", 13.260, 116.965],
-  ["M5", 9.228, 6.965],
-  ["M5", 9.228, 16.965],
-  ["M5", 9.228, 26.965],
-  ["M5", 9.228, 36.965],
-  ["M5", 9.228, 46.965],
-  ["M5", 9.228, 56.965],
-  ["M5", 9.228, 66.965],
-  ["M5", 9.228, 76.965],
-  ["M5", 9.228, 86.965],
-  ["M5", 9.228, 96.965],
-  ["M5", 9.228, 106.965],
-  ["M5", 9.228, 116.965],
-  ["M5", 5.196, 6.972],
-  ["M5", 5.196, 16.972],
-  ["M5", 5.196, 26.972],
-  ["M5", 5.196, 36.972],
-  ["M5", 5.196, 46.972],
-  ["M5", 5.196, 56.972],
-  ["M5", 5.196, 66.972],
-  ["M5", 5.196, 76.972],
-  ["M5", 5.196, 86.972],
-  ["M5", 5.196, 96.972],
-  ["M5", 5.196, 106.972],
-  ["M5", 5.196, 116.972],
+  ["M5", 144.876, 98.825],
+  ["M5", 144.876, 108.390],
+  ["M5", 144.876, 117.955],
+  ["M5", 142.284, 3.175],
+  ["M5", 142.284, 12.740],
+  ["M5", 142.284, 22.305],
+  ["M5", 142.284, 31.870],
+  ["M5", 142.284, 41.435],
+  ["M5", 142.284, 51.000],
+  ["M5", 142.284, 60.565],
+  ["M5", 142.284, 70.130],
+  ["M5", 142.284, 79.695],
+  ["M5", 142.284, 89.260],
+  ["M5", 142.284, 98.825],
+  ["M5", 142.284, 108.390],
+  ["M5", 142.284, 117.955],
+  ["M5", 138.252, 3.175],
+  ["M5", 138.252, 12.740],
+  ["M5", 138.252, 22.305],
+  ["M5", 138.252, 31.870],
+  ["M5", 138.252, 41.435],
+  ["M5", 138.252, 51.000],
+  ["M5", 138.252, 60.565],
+  ["M5", 138.252, 70.130],
+  ["M5", 138.252, 79.695],
+  ["M5", 138.252, 89.260],
+  ["M5", 138.252, 98.825],
+  ["M5", 138.252, 108.390],
+  ["M5", 138.252, 117.955],
+  ["M5", 134.220, 3.175],
+  ["M5", 134.220, 12.740],
+  ["M5", 134.220, 22.305],
+  ["M5", 134.220, 31.870],
+  ["M5", 134.220, 41.435],
+  ["M5", 134.220, 51.000],
+  ["M5", 134.220, 60.565],
+  ["M5", 134.220, 70.130],
+  ["M5", 134.220, 79.695],
+  ["M5", 134.220, 89.260],
+  ["M5", 134.220, 98.825],
+  ["M5", 134.220, 108.390],
+  ["M5", 134.220, 117.955],
+  ["M5", 130.188, 3.175],
+  ["M5", 130.188, 12.740],
+  ["M5", 130.188, 22.305],
+  ["M5", 130.188, 31.870],
+  ["M5", 130.188, 41.435],
+  ["M5", 130.188, 51.000],
+  ["M5", 130.188, 60.565],
+  ["M5", 130.188, 70.130],
+  ["M5", 130.188, 79.695],
+  ["M5", 130.188, 89.260],
+  ["M5", 130.188, 98.825],
+  ["M5", 130.188, 108.390],
+  ["M5", 130.188, 117.955],
+  ["M5", 126.156, 3.175],
+  ["M5", 126.156, 12.740],
+  ["M5", 126.156, 22.305],
+  ["M5", 126.156, 31.870],
+  ["M5", 126.156, 41.435],
+  ["M5", 126.156, 51.000],
+  ["M5", 126.156, 60.565],
+  ["M5", 126.156, 70.130],
+  ["M5", 126.156, 79.695],
+  ["M5", 126.156, 89.260],
+  ["M5", 126.156, 98.825],
+  ["M5", 126.156, 108.390],
+  ["M5", 126.156, 117.955],
+  ["M5", 122.124, 3.175],
+  ["M5", 122.124, 12.740],
+  ["M5", 122.124, 22.305],
+  ["M5", 122.124, 31.870],
+  ["M5", 122.124, 41.435],
+  ["M5", 122.124, 51.000],
+  ["M5", 122.124, 60.565],
+  ["M5", 122.124, 70.130],
+  ["M5", 122.124, 79.695],
+  ["M5", 122.124, 89.260],
+  ["M5", 122.124, 98.825],
+  ["M5", 122.124, 108.390],
+  ["M5", 122.124, 117.955],
+  ["M5", 118.092, 3.175],
+  ["M5", 118.092, 12.740],
+  ["M5", 118.092, 22.305],
+  ["M5", 118.092, 31.870],
+  ["M5", 118.092, 41.435],
+  ["M5", 118.092, 51.000],
+  ["M5", 118.092, 60.565],
+  ["M5", 118.092, 70.130],
+  ["M5", 118.092, 79.695],
+  ["M5", 118.092, 89.260],
+  ["M5", 118.092, 98.825],
+  ["M5", 118.092, 108.390],
+  ["M5", 118.092, 117.955],
+  ["M5", 114.060, 3.175],
+  ["M5", 114.060, 12.740],
+  ["M5", 114.060, 22.305],
+  ["M5", 114.060, 31.870],
+  ["M5", 114.060, 41.435],
+  ["M5", 114.060, 51.000],
+  ["M5", 114.060, 60.565],
+  ["M5", 114.060, 70.130],
+  ["M5", 114.060, 79.695],
+  ["M5", 114.060, 89.260],
+  ["M5", 114.060, 98.825],
+  ["M5", 114.060, 108.390],
+  ["M5", 114.060, 117.955],
+  ["M5", 110.028, 3.175],
+  ["M5", 110.028, 12.740],
+  ["M5", 110.028, 22.305],
+  ["M5", 110.028, 31.870],
+  ["M5", 110.028, 41.435],
+  ["M5", 110.028, 51.000],
+  ["M5", 110.028, 60.565],
+  ["M5", 110.028, 70.130],
+  ["M5", 110.028, 79.695],
+  ["M5", 110.028, 89.260],
+  ["M5", 110.028, 98.825],
+  ["M5", 110.028, 108.390],
+  ["M5", 110.028, 117.955],
+  ["M5", 105.996, 3.175],
+  ["M5", 105.996, 12.740],
+  ["M5", 105.996, 22.305],
+  ["M5", 105.996, 31.870],
+  ["M5", 105.996, 41.435],
+  ["M5", 105.996, 51.000],
+  ["M5", 105.996, 60.565],
+  ["M5", 105.996, 70.130],
+  ["M5", 105.996, 79.695],
+  ["M5", 105.996, 89.260],
+  ["M5", 105.996, 98.825],
+  ["M5", 105.996, 108.390],
+  ["M5", 105.996, 117.955],
+  ["M5", 101.964, 3.175],
+  ["M5", 101.964, 12.740],
+  ["M5", 101.964, 22.305],
+  ["M5", 101.964, 31.870],
+  ["M5", 101.964, 41.435],
+  ["M5", 101.964, 51.000],
+  ["M5", 101.964, 60.565],
+  ["M5", 101.964, 70.130],
+  ["M5", 101.964, 79.695],
+  ["M5", 101.964, 89.260],
+  ["M5", 101.964, 98.825],
+  ["M5", 101.964, 108.390],
+  ["M5", 101.964, 117.955],
+  ["M5", 97.932, 3.175],
+  ["M5", 97.932, 12.740],
+  ["M5", 97.932, 22.305],
+  ["M5", 97.932, 31.870],
+  ["M5", 97.932, 41.435],
+  ["M5", 97.932, 51.000],
+  ["M5", 97.932, 60.565],
+  ["M5", 97.932, 70.130],
+  ["M5", 97.932, 79.695],
+  ["M5", 97.932, 89.260],
+  ["M5", 97.932, 98.825],
+  ["M5", 97.932, 108.390],
+  ["M5", 97.932, 117.955],
+  ["M5", 93.900, 3.175],
+  ["M5", 93.900, 12.740],
+  ["M5", 93.900, 22.305],
+  ["M5", 93.900, 31.870],
+  ["M5", 93.900, 41.435],
+  ["M5", 93.900, 51.000],
+  ["M5", 93.900, 60.565],
+  ["M5", 93.900, 70.130],
+  ["M5", 93.900, 79.695],
+  ["M5", 93.900, 89.260],
+  ["M5", 93.900, 98.825],
+  ["M5", 93.900, 108.390],
+  ["M5", 93.900, 117.955],
+  ["M5", 89.868, 3.175],
+  ["M5", 89.868, 12.740],
+  ["M5", 89.868, 22.305],
+  ["M5", 89.868, 31.870],
+  ["M5", 89.868, 41.435],
+  ["M5", 89.868, 51.000],
+  ["M5", 89.868, 60.565],
+  ["M5", 89.868, 70.130],
+  ["M5", 89.868, 79.695],
+  ["M5", 89.868, 89.260],
+  ["M5", 89.868, 98.825],
+  ["M5", 89.868, 108.390],
+  ["M5", 89.868, 117.955],
+  ["M5", 85.836, 3.175],
+  ["M5", 85.836, 12.740],
+  ["M5", 85.836, 22.305],
+  ["M5", 85.836, 31.870],
+  ["M5", 85.836, 41.435],
+  ["M5", 85.836, 51.000],
+  ["M5", 85.836, 60.565],
+  ["M5", 85.836, 70.130],
+  ["M5", 85.836, 79.695],
+  ["M5", 85.836, 89.260],
+  ["M5", 85.836, 98.825],
+  ["M5", 85.836, 108.390],
+  ["M5", 85.836, 117.955],
+  ["M5", 81.804, 3.175],
+  ["M5", 81.804, 12.740],
+  ["M5", 81.804, 22.305],
+  ["M5", 81.804, 31.870],
+  ["M5", 81.804, 41.435],
+  ["M5", 81.804, 51.000],
+  ["M5", 81.804, 60.565],
+  ["M5", 81.804, 70.130],
+  ["M5", 81.804, 79.695],
+  ["M5", 81.804, 89.260],
+  ["M5", 81.804, 98.825],
+  ["M5", 81.804, 108.390],
+  ["M5", 81.804, 117.955],
+  ["M5", 77.772, 3.175],
+  ["M5", 77.772, 12.740],
+  ["M5", 77.772, 22.305],
+  ["M5", 77.772, 31.870],
+  ["M5", 77.772, 41.435],
+  ["M5", 77.772, 51.000],
+  ["M5", 77.772, 60.565],
+  ["M5", 77.772, 70.130],
+  ["M5", 77.772, 79.695],
+  ["M5", 77.772, 89.260],
+  ["M5", 77.772, 98.825],
+  ["M5", 77.772, 108.390],
+  ["M5", 77.772, 117.955],
+  ["M5", 73.740, 3.175],
+  ["M5", 73.740, 12.740],
+  ["M5", 73.740, 22.305],
+  ["M5", 73.740, 31.870],
+  ["M5", 73.740, 41.435],
+  ["M5", 73.740, 51.000],
+  ["M5", 73.740, 60.565],
+  ["M5", 73.740, 70.130],
+  ["M5", 73.740, 79.695],
+  ["M5", 73.740, 89.260],
+  ["M5", 73.740, 98.825],
+  ["M5", 73.740, 108.390],
+  ["M5", 73.740, 117.955],
+  ["M5", 69.708, 3.175],
+  ["M5", 69.708, 12.740],
+  ["M5", 69.708, 22.305],
+  ["M5", 69.708, 31.870],
+  ["M5", 69.708, 41.435],
+  ["M5", 69.708, 51.000],
+  ["M5", 69.708, 60.565],
+  ["M5", 69.708, 70.130],
+  ["M5", 69.708, 79.695],
+  ["M5", 69.708, 89.260],
+  ["M5", 69.708, 98.825],
+  ["M5", 69.708, 108.390],
+  ["M5", 69.708, 117.955],
+  ["M5", 65.676, 3.175],
+  ["M5", 65.676, 12.740],
+  ["M5", 65.676, 22.305],
+  ["M5", 65.676, 31.870],
+  ["M5", 65.676, 41.435],
+  ["M5", 65.676, 51.000],
+  ["M5", 65.676, 60.565],
+  ["M5", 65.676, 70.130],
+  ["M5", 65.676, 79.695],
+  ["M5", 65.676, 89.260],
+  ["M5", 65.676, 98.825],
+  ["M5", 65.676, 108.390],
+  ["M5", 65.676, 117.955],
+  ["M5", 61.644, 3.175],
+  ["M5", 61.644, 12.740],
+  ["M5", 61.644, 22.305],
+  ["M5", 61.644, 31.870],
+  ["M5", 61.644, 41.435],
+  ["M5", 61.644, 51.000],
+  ["M5", 61.644, 60.565],
+  ["M5", 61.644, 70.130],
+  ["M5", 61.644, 79.695],
+  ["M5", 61.644, 89.260],
+  ["M5", 61.644, 98.825],
+  ["M5", 61.644, 108.390],
+  ["M5", 61.644, 117.955],
+  ["M5", 57.612, 3.175],
+  ["M5", 57.612, 12.740],
+  ["M5", 57.612, 22.305],
+  ["M5", 57.612, 31.870],
+  ["M5", 57.612, 41.435],
+  ["M5", 57.612, 51.000],
+  ["M5", 57.612, 60.565],
+  ["M5", 57.612, 70.130],
+  ["M5", 57.612, 79.695],
+  ["M5", 57.612, 89.260],
+  ["M5", 57.612, 98.825],
+  ["M5", 57.612, 108.390],
+  ["M5", 57.612, 117.955],
+  ["M5", 53.580, 3.175],
+  ["M5", 53.580, 12.740],
+  ["M5", 53.580, 22.305],
+  ["M5", 53.580, 31.870],
+  ["M5", 53.580, 41.435],
+  ["M5", 53.580, 51.000],
+  ["M5", 53.580, 60.565],
+  ["M5", 53.580, 70.130],
+  ["M5", 53.580, 79.695],
+  ["M5", 53.580, 89.260],
+  ["M5", 53.580, 98.825],
+  ["M5", 53.580, 108.390],
+  ["M5", 53.580, 117.955],
+  ["M5", 49.548, 3.175],
+  ["M5", 49.548, 12.740],
+  ["M5", 49.548, 22.305],
+  ["M5", 49.548, 31.870],
+  ["M5", 49.548, 41.435],
+  ["M5", 49.548, 51.000],
+  ["M5", 49.548, 60.565],
+  ["M5", 49.548, 70.130],
+  ["M5", 49.548, 79.695],
+  ["M5", 49.548, 89.260],
+  ["M5", 49.548, 98.825],
+  ["M5", 49.548, 108.390],
+  ["M5", 49.548, 117.955],
+  ["M5", 45.516, 3.175],
+  ["M5", 45.516, 12.740],
+  ["M5", 45.516, 22.305],
+  ["M5", 45.516, 31.870],
+  ["M5", 45.516, 41.435],
+  ["M5", 45.516, 51.000],
+  ["M5", 45.516, 60.565],
+  ["M5", 45.516, 70.130],
+  ["M5", 45.516, 79.695],
+  ["M5", 45.516, 89.260],
+  ["M5", 45.516, 98.825],
+  ["M5", 45.516, 108.390],
+  ["M5", 45.516, 117.955],
+  ["M5", 41.484, 3.175],
+  ["M5", 41.484, 12.740],
+  ["M5", 41.484, 22.305],
+  ["M5", 41.484, 31.870],
+  ["M5", 41.484, 41.435],
+  ["M5", 41.484, 51.000],
+  ["M5", 41.484, 60.565],
+  ["M5", 41.484, 70.130],
+  ["M5", 41.484, 79.695],
+  ["M5", 41.484, 89.260],
+  ["M5", 41.484, 98.825],
+  ["M5", 41.484, 108.390],
+  ["M5", 41.484, 117.955],
+  ["M5", 37.452, 3.175],
+  ["M5", 37.452, 12.740],
+  ["M5", 37.452, 22.305],
+  ["M5", 37.452, 31.870],
+  ["M5", 37.452, 41.435],
+  ["M5", 37.452, 51.000],
+  ["M5", 37.452, 60.565],
+  ["M5", 37.452, 70.130],
+  ["M5", 37.452, 79.695],
+  ["M5", 37.452, 89.260],
+  ["M5", 37.452, 98.825],
+  ["M5", 37.452, 108.390],
+  ["M5", 37.452, 117.955],
+  ["M5", 33.420, 3.175],
+  ["M5", 33.420, 12.740],
+  ["M5", 33.420, 22.305],
+  ["M5", 33.420, 31.870],
+  ["M5", 33.420, 41.435],
+  ["M5", 33.420, 51.000],
+  ["M5", 33.420, 60.565],
+  ["M5", 33.420, 70.130],
+  ["M5", 33.420, 79.695],
+  ["M5", 33.420, 89.260],
+  ["M5", 33.420, 98.825],
+  ["M5", 33.420, 108.390],
+  ["M5", 33.420, 117.955],
+  ["M5", 29.388, 3.175],
+  ["M5", 29.388, 12.740],
+  ["M5", 29.388, 22.305],
+  ["M5", 29.388, 31.870],
+  ["M5", 29.388, 41.435],
+  ["M5", 29.388, 51.000],
+  ["M5", 29.388, 60.565],
+  ["M5", 29.388, 70.130],
+  ["M5", 29.388, 79.695],
+  ["M5", 29.388, 89.260],
+  ["M5", 29.388, 98.825],
+  ["M5", 29.388, 108.390],
+  ["M5", 29.388, 117.955],
+  ["M5", 25.356, 3.175],
+  ["M5", 25.356, 12.740],
+  ["M5", 25.356, 22.305],
+  ["M5", 25.356, 31.870],
+  ["M5", 25.356, 41.435],
+  ["M5", 25.356, 51.000],
+  ["M5", 25.356, 60.565],
+  ["M5", 25.356, 70.130],
+  ["M5", 25.356, 79.695],
+  ["M5", 25.356, 89.260],
+  ["M5", 25.356, 98.825],
+  ["M5", 25.356, 108.390],
+  ["M5", 25.356, 117.955],
+  ["M5", 21.324, 3.175],
+  ["M5", 21.324, 12.740],
+  ["M5", 21.324, 22.305],
+  ["M5", 21.324, 31.870],
+  ["M5", 21.324, 41.435],
+  ["M5", 21.324, 51.000],
+  ["M5", 21.324, 60.565],
+  ["M5", 21.324, 70.130],
+  ["M5", 21.324, 79.695],
+  ["M5", 21.324, 89.260],
+  ["M5", 21.324, 98.825],
+  ["M5", 21.324, 108.390],
+  ["M5", 21.324, 117.955],
+  ["M5", 17.292, 3.175],
+  ["M5", 17.292, 12.740],
+  ["M5", 17.292, 22.305],
+  ["M5", 17.292, 31.870],
+  ["M5", 17.292, 41.435],
+  ["M5", 17.292, 51.000],
+  ["M5", 17.292, 60.565],
+  ["M5", 17.292, 70.130],
+  ["M5", 17.292, 79.695],
+  ["M5", 17.292, 89.260],
+  ["M5", 17.292, 98.825],
+  ["M5", 17.292, 108.390],
+  ["M5", 17.292, 117.955],
+  ["M5", 13.260, 3.175],
+  ["M5", 13.260, 12.740],
+  ["M5", 13.260, 22.305],
+  ["M5", 13.260, 31.870],
+  ["M5", 13.260, 41.435],
+  ["M5", 13.260, 51.000],
+  ["M5", 13.260, 60.565],
+  ["M5", 13.260, 70.130],
+  ["M5", 13.260, 79.695],
+  ["M5", 13.260, 89.260],
+  ["M5", 13.260, 98.825],
+  ["M5", 13.260, 108.390],
+  ["M5", 13.260, 117.955],
+  ["M5", 9.228, 3.175],
+  ["M5", 9.228, 12.740],
+  ["M5", 9.228, 22.305],
+  ["M5", 9.228, 31.870],
+  ["M5", 9.228, 41.435],
+  ["M5", 9.228, 51.000],
+  ["M5", 9.228, 60.565],
+  ["M5", 9.228, 70.130],
+  ["M5", 9.228, 79.695],
+  ["M5", 9.228, 89.260],
+  ["M5", 9.228, 98.825],
+  ["M5", 9.228, 108.390],
+  ["M5", 9.228, 117.955],
+  ["M5", 5.196, 3.175],
+  ["M5", 5.196, 12.740],
+  ["M5", 5.196, 22.305],
+  ["M5", 5.196, 31.870],
+  ["M5", 5.196, 41.435],
+  ["M5", 5.196, 51.000],
+  ["M5", 5.196, 60.565],
+  ["M5", 5.196, 70.130],
+  ["M5", 5.196, 79.695],
+  ["M5", 5.196, 89.260],
+  ["M5", 5.196, 98.825],
+  ["M5", 5.196, 108.390],
+  ["M5", 5.196, 117.955],
 ]
 sources.VSS = [
-  ["M5", 130.668, 91.523],
-  ["M5", 94.908, 91.523],
-  ["M5", 144.300, 6.958],
-  ["M5", 144.300, 16.958],
-  ["M5", 144.300, 26.958],
-  ["M5", 144.300, 36.958],
-  ["M5", 144.300, 46.958],
-  ["M5", 144.300, 56.958],
-  ["M5", 144.300, 66.958],
-  ["M5", 144.300, 76.958],
-  ["M5", 144.300, 86.958],
-  ["M5", 144.300, 96.958],
-  ["M5", 144.300, 106.958],
-  ["M5", 144.300, 116.958],
-  ["M5", 140.268, 6.958],
-  ["M5", 140.268, 16.958],
-  ["M5", 140.268, 26.958],
-  ["M5", 140.268, 36.958],
-  ["M5", 140.268, 46.958],
-  ["M5", 140.268, 56.958],
-  ["M5", 140.268, 66.958],
-  ["M5", 140.268, 76.958],
-  ["M5", 140.268, 86.958],
-  ["M5", 140.268, 96.958],
-  ["M5", 140.268, 106.958],
-  ["M5", 140.268, 116.958],
-  ["M5", 136.236, 6.958],
-  ["M5", 136.236, 16.958],
-  ["M5", 136.236, 26.958],
-  ["M5", 136.236, 36.958],
-  ["M5", 136.236, 46.958],
-  ["M5", 136.236, 56.958],
-  ["M5", 136.236, 66.958],
-  ["M5", 136.236, 76.958],
-  ["M5", 136.236, 86.958],
-  ["M5", 136.236, 96.958],
-  ["M5", 136.236, 106.958],
-  ["M5", 136.236, 116.958],
-  ["M5", 132.204, 6.958],
-  ["M5", 132.204, 16.958],
-  ["M5", 132.204, 26.958],
-  ["M5", 132.204, 36.958],
-  ["M5", 132.204, 46.958],
-  ["M5", 132.204, 56.958],
-  ["M5", 132.204, 66.958],
-  ["M5", 132.204, 76.958],
-  ["M5", 132.204, 86.958],
-  ["M5", 132.204, 96.958],
-  ["M5", 132.204, 106.958],
-  ["M5", 132.204, 116.958],
-  ["M5", 128.172, 6.958],
-  ["M5", 128.172, 16.958],
-  ["M5", 128.172, 26.958],
-  ["M5", 128.172, 36.958],
-  ["M5", 128.172, 46.958],
-  ["M5", 128.172, 56.958],
-  ["M5", 128.172, 66.958],
-  ["M5", 128.172, 76.958],
-  ["M5", 128.172, 86.958],
-  ["M5", 128.172, 96.958],
-  ["M5", 128.172, 106.958],
-  ["M5", 128.172, 116.958],
-  ["M5", 124.140, 6.958],
-  ["M5", 124.140, 16.958],
-  ["M5", 124.140, 26.958],
-  ["M5", 124.140, 36.958],
-  ["M5", 124.140, 46.958],
-  ["M5", 124.140, 56.958],
-  ["M5", 124.140, 66.958],
-  ["M5", 124.140, 76.958],
-  ["M5", 124.140, 86.958],
-  ["M5", 124.140, 96.958],
-  ["M5", 124.140, 106.958],
-  ["M5", 124.140, 116.958],
-  ["M5", 120.108, 6.958],
-  ["M5", 120.108, 16.958],
-  ["M5", 120.108, 26.958],
-  ["M5", 120.108, 36.958],
-  ["M5", 120.108, 46.958],
-  ["M5", 120.108, 56.958],
-  ["M5", 120.108, 66.958],
-  ["M5", 120.108, 76.958],
-  ["M5", 120.108, 86.958],
-  ["M5", 120.108, 96.958],
-  ["M5", 120.108, 106.958],
-  ["M5", 120.108, 116.958],
-  ["M5", 116.076, 6.958],
-  ["M5", 116.076, 16.958],
-  ["M5", 116.076, 26.958],
-  ["M5", 116.076, 36.958],
-  ["M5", 116.076, 46.958],
-  ["M5", 116.076, 56.958],
-  ["M5", 116.076, 66.958],
-  ["M5", 116.076, 76.958],
-  ["M5", 116.076, 86.958],
-  ["M5", 116.076, 96.958],
-  ["M5", 116.076, 106.958],
-  ["M5", 116.076, 116.958],
-  ["M5", 112.044, 6.958],
-  ["M5", 112.044, 16.958],
-  ["M5", 112.044, 26.958],
-  ["M5", 112.044, 36.958],
-  ["M5", 112.044, 46.958],
-  ["M5", 112.044, 56.958],
-  ["M5", 112.044, 66.958],
-  ["M5", 112.044, 76.958],
-  ["M5", 112.044, 86.958],
-  ["M5", 112.044, 96.958],
-  ["M5", 112.044, 106.958],
-  ["M5", 112.044, 116.958],
-  ["M5", 108.012, 6.958],
-  ["M5", 108.012, 16.958],
-  ["M5", 108.012, 26.958],
-  ["M5", 108.012, 36.958],
-  ["M5", 108.012, 46.958],
-  ["M5", 108.012, 56.958],
-  ["M5", 108.012, 66.958],
-  ["M5", 108.012, 76.958],
-  ["M5", 108.012, 86.958],
-  ["M5", 108.012, 96.958],
-  ["M5", 108.012, 106.958],
-  ["M5", 108.012, 116.958],
-  ["M5", 103.980, 6.958],
-  ["M5", 103.980, 16.958],
-  ["M5", 103.980, 26.958],
-  ["M5", 103.980, 36.958],
-  ["M5", 103.980, 46.958],
-  ["M5", 103.980, 56.958],
-  ["M5", 103.980, 66.958],
-  ["M5", 103.980, 76.958],
-  ["M5", 103.980, 86.958],
-  ["M5", 103.980, 96.958],
-  ["M5", 103.980, 106.958],
-  ["M5", 103.980, 116.958],
-  ["M5", 99.948, 6.958],
-  ["M5", 99.948, 16.958],
-  ["M5", 99.948, 26.958],
-  ["M5", 99.948, 36.958],
-  ["M5", 99.948, 46.958],
-  ["M5", 99.948, 56.958],
-  ["M5", 99.948, 66.958],
-  ["M5", 99.948, 76.958],
-  ["M5", 99.948, 86.958],
-  ["M5", 99.948, 96.958],
-  ["M5", 99.948, 106.958],
-  ["M5", 99.948, 116.958],
-  ["M5", 95.916, 6.958],
-  ["M5", 95.916, 16.958],
-  ["M5", 95.916, 26.958],
-  ["M5", 95.916, 36.958],
-  ["M5", 95.916, 46.958],
-  ["M5", 95.916, 56.958],
-  ["M5", 95.916, 66.958],
-  ["M5", 95.916, 76.958],
-  ["M5", 95.916, 86.958],
-  ["M5", 95.916, 96.958],
-  ["M5", 95.916, 106.958],
-  ["M5", 95.916, 116.958],
-  ["M5", 91.884, 6.958],
-  ["M5", 91.884, 16.958],
-  ["M5", 91.884, 26.958],
-  ["M5", 91.884, 36.958],
-  ["M5", 91.884, 46.958],
-  ["M5", 91.884, 56.958],
-  ["M5", 91.884, 66.958],
-  ["M5", 91.884, 76.958],
-  ["M5", 91.884, 86.958],
-  ["M5", 91.884, 96.958],
-  ["M5", 91.884, 106.958],
-  ["M5", 91.884, 116.958],
-  ["M5", 87.852, 6.958],
-  ["M5", 87.852, 16.958],
-  ["M5", 87.852, 26.958],
-  ["M5", 87.852, 36.958],
-  ["M5", 87.852, 46.958],
-  ["M5", 87.852, 56.958],
-  ["M5", 87.852, 66.958],
-  ["M5", 87.852, 76.958],
-  ["M5", 87.852, 86.958],
-  ["M5", 87.852, 96.958],
-  ["M5", 87.852, 106.958],
-  ["M5", 87.852, 116.958],
-  ["M5", 83.820, 6.958],
-  ["M5", 83.820, 16.958],
-  ["M5", 83.820, 26.958],
-  ["M5", 83.820, 36.958],
-  ["M5", 83.820, 46.958],
-  ["M5", 83.820, 56.958],
-  ["M5", 83.820, 66.958],
-  ["M5", 83.820, 76.958],
-  ["M5", 83.820, 86.958],
-  ["M5", 83.820, 96.958],
-  ["M5", 83.820, 106.958],
-  ["M5", 83.820, 116.958],
-  ["M5", 79.788, 6.958],
-  ["M5", 79.788, 16.958],
-  ["M5", 79.788, 26.958],
-  ["M5", 79.788, 36.958],
-  ["M5", 79.788, 46.958],
-  ["M5", 79.788, 56.958],
-  ["M5", 79.788, 66.958],
-  ["M5", 79.788, 76.958],
-  ["M5", 79.788, 86.958],
-  ["M5", 79.788, 96.958],
-  ["M5", 79.788, 106.958],
-  ["M5", 79.788, 116.958],
-  ["M5", 75.756, 6.958],
-  ["M5", 75.756, 16.958],
-  ["M5", 75.756, 26.958],
-  ["M5", 75.756, 36.958],
-  ["M5", 75.756, 46.958],
-  ["M5", 75.756, 56.958],
-  ["M5", 75.756, 66.958],
-  ["M5", 75.756, 76.958],
-  ["M5", 75.756, 86.958],
-  ["M5", 75.756, 96.958],
-  ["M5", 75.756, 106.958],
-  ["M5", 75.756, 116.958],
-  ["M5", 71.724, 6.958],
-  ["M5", 71.724, 16.958],
-  ["M5", 71.724, 26.958],
-  ["M5", 71.724, 36.958],
-  ["M5", 71.724, 46.958],
-  ["M5", 71.724, 56.958],
-  ["M5", 71.724, 66.958],
-  ["M5", 71.724, 76.958],
-  ["M5", 71.724, 86.958],
-  ["M5", 71.724, 96.958],
-  ["M5", 71.724, 106.958],
-  ["M5", 71.724, 116.958],
-  ["M5", 67.692, 6.958],
-  ["M5", 67.692, 16.958],
-  ["M5", 67.692, 26.958],
-  ["M5", 67.692, 36.958],
-  ["M5", 67.692, 46.958],
-  ["M5", 67.692, 56.958],
-  ["M5", 67.692, 66.958],
-  ["M5", 67.692, 76.958],
-  ["M5", 67.692, 86.958],
-  ["M5", 67.692, 96.958],
-  ["M5", 67.692, 106.958],
-  ["M5", 67.692, 116.958],
-  ["M5", 63.660, 6.958],
-  ["M5", 63.660, 16.958],
-  ["M5", 63.660, 26.958],
-  ["M5", 63.660, 36.958],
-  ["M5", 63.660, 46.958],
-  ["M5", 63.660, 56.958],
-  ["M5", 63.660, 66.958],
-  ["M5", 63.660, 76.958],
-  ["M5", 63.660, 86.958],
-  ["M5", 63.660, 96.958],
-  ["M5", 63.660, 106.958],
-  ["M5", 63.660, 116.958],
-  ["M5", 59.628, 6.958],
-  ["M5", 59.628, 16.958],
-  ["M5", 59.628, 26.958],
-  ["M5", 59.628, 36.958],
-  ["M5", 59.628, 46.958],
-  ["M5", 59.628, 56.958],
-  ["M5", 59.628, 66.958],
-  ["M5", 59.628, 76.958],
-  ["M5", 59.628, 86.958],
-  ["M5", 59.628, 96.958],
-  ["M5", 59.628, 106.958],
-  ["M5", 59.628, 116.958],
-  ["M5", 55.596, 6.958],
-  ["M5", 55.596, 16.958],
-  ["M5", 55.596, 26.958],
-  ["M5", 55.596, 36.958],
-  ["M5", 55.596, 46.958],
-  ["M5", 55.596, 56.958],
-  ["M5", 55.596, 66.958],
-  ["M5", 55.596, 76.958],
-  ["M5", 55.596, 86.958],
-  ["M5", 55.596, 96.958],
-  ["M5", 55.596, 106.958],
-  ["M5", 55.596, 116.958],
-  ["M5", 51.564, 6.958],
-  ["M5", 51.564, 16.958],
-  ["M5", 51.564, 26.958],
-  ["M5", 51.564, 36.958],
-  ["M5", 51.564, 46.958],
-  ["M5", 51.564, 56.958],
-  ["M5", 51.564, 66.958],
-  ["M5", 51.564, 76.958],
-  ["M5", 51.564, 86.958],
-  ["M5", 51.564, 96.958],
-  ["M5", 51.564, 106.958],
-  ["M5", 51.564, 116.958],
-  ["M5", 47.532, 6.958],
-  ["M5", 47.532, 16.958],
-  ["M5", 47.532, 26.958],
-  ["M5", 47.532, 36.958],
-  ["M5", 47.532, 46.958],
-  ["M5", 47.532, 56.958],
-  ["M5", 47.532, 66.958],
-  ["M5", 47.532, 76.958],
-  ["M5", 47.532, 86.958],
-  ["M5", 47.532, 96.958],
-  ["M5", 47.532, 106.958],
-  ["M5", 47.532, 116.958],
-  ["M5", 43.500, 6.958],
-  ["M5", 43.500, 16.958],
-  ["M5", 43.500, 26.958],
-  ["M5", 43.500, 36.958],
-  ["M5", 43.500, 46.958],
-  ["M5", 43.500, 56.958],
-  ["M5", 43.500, 66.958],
-  ["M5", 43.500, 76.958],
-  ["M5", 43.500, 86.958],
-  ["M5", 43.500, 96.958],
-  ["M5", 43.500, 106.958],
-  ["M5", 43.500, 116.958],
-  ["M5", 39.468, 6.958],
-  ["M5", 39.468, 16.958],
-  ["M5", 39.468, 26.958],
-  ["M5", 39.468, 36.958],
-  ["M5", 39.468, 46.958],
-  ["M5", 39.468, 56.958],
-  ["M5", 39.468, 66.958],
-  ["M5", 39.468, 76.958],
-  ["M5", 39.468, 86.958],
-  ["M5", 39.468, 96.958],
-  ["M5", 39.468, 106.958],
-  ["M5", 39.468, 116.958],
-  ["M5", 35.436, 6.958],
-  ["M5", 35.436, 16.958],
-  ["M5", 35.436, 26.958],
-  ["M5", 35.436, 36.958],
-  ["M5", 35.436, 46.958],
-  ["M5", 35.436, 56.958],
-  ["M5", 35.436, 66.958],
-  ["M5", 35.436, 76.958],
-  ["M5", 35.436, 86.958],
-  ["M5", 35.436, 96.958],
-  ["M5", 35.436, 106.958],
-  ["M5", 35.436, 116.958],
-  ["M5", 31.404, 6.958],
-  ["M5", 31.404, 16.958],
-  ["M5", 31.404, 26.958],
-  ["M5", 31.404, 36.958],
-  ["M5", 31.404, 46.958],
-  ["M5", 31.404, 56.958],
-  ["M5", 31.404, 66.958],
-  ["M5", 31.404, 76.958],
-  ["M5", 31.404, 86.958],
-  ["M5", 31.404, 96.958],
-  ["M5", 31.404, 106.958],
-  ["M5", 31.404, 116.958],
-  ["M5", 27.372, 6.958],
-  ["M5", 27.372, 16.958],
-  ["M5", 27.372, 26.958],
-  ["M5", 27.372, 36.958],
-  ["M5", 27.372, 46.958],
-  ["M5", 27.372, 56.958],
-  ["M5", 27.372, 66.958],
-  ["M5", 27.372, 76.958],
-  ["M5", 27.372, 86.958],
-  ["M5", 27.372, 96.958],
-  ["M5", 27.372, 106.958],
-  ["M5", 27.372, 116.958],
-  ["M5", 23.340, 6.958],
-  ["M5", 23.340, 16.958],
-  ["M5", 23.340, 26.958],
-  ["M5", 23.340, 36.958],
-  ["M5", 23.340, 46.958],
-  ["M5", 23.340, 56.958],
-  ["M5", 23.340, 66.958],
-  ["M5", 23.340, 76.958],
-  ["M5", 23.340, 86.958],
-  ["M5", 23.340, 96.958],
-  ["M5", 23.340, 106.958],
-  ["M5", 23.340, 116.958],
-  ["M5", 19.308, 6.958],
-  ["M5", 19.308, 16.958],
-  ["M5", 19.308, 26.958],
-  ["M5", 19.308, 36.958],
-  ["M5", 19.308, 46.958],
-  ["M5", 19.308, 56.958],
-  ["M5", 19.308, 66.958],
-  ["M5", 19.308, 76.958],
-  ["M5", 19.308, 86.958],
-  ["M5", 19.308, 96.958],
-  ["M5", 19.308, 106.958],
-  ["M5", 19.308, 116.958],
-  ["M5", 15.276, 6.958],
-  ["M5", 15.276, 16.958],
-  ["M5", 15.276, 26.958],
-  ["M5", 15.276, 36.958],
-  ["M5", 15.276, 46.958],
-  ["M5", 15.276, 56.958],
-  ["M5", 15.276, 66.958],
-  ["M5", 15.276, 76.958],
-  ["M5", 15.276, 86.958],
-  ["M5", 15.276, 96.958],
-  ["M5", 15.276, 106.958],
-  ["M5", 15.276, 116.958],
-  ["M5", 11.244, 6.958],
-  ["M5", 11.244, 16.958],
-  ["M5", 11.244, 26.958],
-  ["M5", 11.244, 36.958],
-  ["M5", 11.244, 46.958],
-  ["M5", 11.244, 56.958],
-  ["M5", 11.244, 66.958],
-  ["M5", 11.244, 76.958],
-  ["M5", 11.244, 86.958],
-  ["M5", 11.244, 96.958],
-  ["M5", 11.244, 106.958],
-  ["M5", 11.244, 116.958],
-  ["M5", 7.212, 6.958],
-  ["M5", 7.212, 16.958],
-  ["M5", 7.212, 26.958],
-  ["M5", 7.212, 36.958],
-  ["M5", 7.212, 46.958],
-  ["M5", 7.212, 56.958],
-  ["M5", 7.212, 66.958],
-  ["M5", 7.212, 76.958],
-  ["M5", 7.212, 86.958],
-  ["M5", 7.212, 96.958],
-  ["M5", 7.212, 106.958],
-  ["M5", 7.212, 116.958],
-  ["M5", 3.180, 6.958],
-  ["M5", 3.180, 16.958],
-  ["M5", 3.180, 26.958],
-  ["M5", 3.180, 36.958],
-  ["M5", 3.180, 46.958],
-  ["M5", 3.180, 56.958],
-  ["M5", 3.180, 66.958],
-  ["M5", 3.180, 76.958],
-  ["M5", 3.180, 86.958],
-  ["M5", 3.180, 96.958],
-  ["M5", 3.180, 106.958],
-  ["M5", 3.180, 116.958],
+  ["M5", 130.668, 92.060],
+  ["M5", 94.956, 92.060],
+  ["M5", 144.300, 5.975],
+  ["M5", 144.300, 15.540],
+  ["M5", 144.300, 25.105],
+  ["M5", 144.300, 34.670],
+  ["M5", 144.300, 44.235],
+  ["M5", 144.300, 53.800],
+  ["M5", 144.300, 63.365],
+  ["M5", 144.300, 72.930],
+  ["M5", 144.300, 82.495],
+  ["M5", 144.300, 92.060],
+  ["M5", 144.300, 101.625],
+  ["M5", 144.300, 111.190],
+  ["M5", 144.300, 120.755],
+  ["M5", 140.268, 5.975],
+  ["M5", 140.268, 15.540],
+  ["M5", 140.268, 25.105],
+  ["M5", 140.268, 34.670],
+  ["M5", 140.268, 44.235],
+  ["M5", 140.268, 53.800],
+  ["M5", 140.268, 63.365],
+  ["M5", 140.268, 72.930],
+  ["M5", 140.268, 82.495],
+  ["M5", 140.268, 92.060],
+  ["M5", 140.268, 101.625],
+  ["M5", 140.268, 111.190],
+  ["M5", 140.268, 120.755],
+  ["M5", 136.236, 5.975],
+  ["M5", 136.236, 15.540],
+  ["M5", 136.236, 25.105],
+  ["M5", 136.236, 34.670],
+  ["M5", 136.236, 44.235],
+  ["M5", 136.236, 53.800],
+  ["M5", 136.236, 63.365],
+  ["M5", 136.236, 72.930],
+  ["M5", 136.236, 82.495],
+  ["M5", 136.236, 92.060],
+  ["M5", 136.236, 101.625],
+  ["M5", 136.236, 111.190],
+  ["M5", 136.236, 120.755],
+  ["M5", 132.204, 5.975],
+  ["M5", 132.204, 15.540],
+  ["M5", 132.204, 25.105],
+  ["M5", 132.204, 34.670],
+  ["M5", 132.204, 44.235],
+  ["M5", 132.204, 53.800],
+  ["M5", 132.204, 63.365],
+  ["M5", 132.204, 72.930],
+  ["M5", 132.204, 82.495],
+  ["M5", 132.204, 92.060],
+  ["M5", 132.204, 101.625],
+  ["M5", 132.204, 111.190],
+  ["M5", 132.204, 120.755],
+  ["M5", 128.172, 5.975],
+  ["M5", 128.172, 15.540],
+  ["M5", 128.172, 25.105],
+  ["M5", 128.172, 34.670],
+  ["M5", 128.172, 44.235],
+  ["M5", 128.172, 53.800],
+  ["M5", 128.172, 63.365],
+  ["M5", 128.172, 72.930],
+  ["M5", 128.172, 82.495],
+  ["M5", 128.172, 92.060],
+  ["M5", 128.172, 101.625],
+  ["M5", 128.172, 111.190],
+  ["M5", 128.172, 120.755],
+  ["M5", 124.140, 5.975],
+  ["M5", 124.140, 15.540],
+  ["M5", 124.140, 25.105],
+  ["M5", 124.140, 34.670],
+  ["M5", 124.140, 44.235],
+  ["M5", 124.140, 53.800],
+  ["M5", 124.140, 63.365],
+  ["M5", 124.140, 72.930],
+  ["M5", 124.140, 82.495],
+  ["M5", 124.140, 92.060],
+  ["M5", 124.140, 101.625],
+  ["M5", 124.140, 111.190],
+  ["M5", 124.140, 120.755],
+  ["M5", 120.108, 5.975],
+  ["M5", 120.108, 15.540],
+  ["M5", 120.108, 25.105],
+  ["M5", 120.108, 34.670],
+  ["M5", 120.108, 44.235],
+  ["M5", 120.108, 53.800],
+  ["M5", 120.108, 63.365],
+  ["M5", 120.108, 72.930],
+  ["M5", 120.108, 82.495],
+  ["M5", 120.108, 92.060],
+  ["M5", 120.108, 101.625],
+  ["M5", 120.108, 111.190],
+  ["M5", 120.108, 120.755],
+  ["M5", 116.076, 5.975],
+  ["M5", 116.076, 15.540],
+  ["M5", 116.076, 25.105],
+  ["M5", 116.076, 34.670],
+  ["M5", 116.076, 44.235],
+  ["M5", 116.076, 53.800],
+  ["M5", 116.076, 63.365],
+  ["M5", 116.076, 72.930],
+  ["M5", 116.076, 82.495],
+  ["M5", 116.076, 92.060],
+  ["M5", 116.076, 101.625],
+  ["M5", 116.076, 111.190],
+  ["M5", 116.076, 120.755],
+  ["M5", 112.044, 5.975],
+  ["M5", 112.044, 15.540],
+  ["M5", 112.044, 25.105],
+  ["M5", 112.044, 34.670],
+  ["M5", 112.044, 44.235],
+  ["M5", 112.044, 53.800],
+  ["M5", 112.044, 63.365],
+  ["M5", 112.044, 72.930],
+  ["M5", 112.044, 82.495],
+  ["M5", 112.044, 92.060],
+  ["M5", 112.044, 101.625],
+  ["M5", 112.044, 111.190],
+  ["M5", 112.044, 120.755],
+  ["M5", 108.012, 5.975],
+  ["M5", 108.012, 15.540],
+  ["M5", 108.012, 25.105],
+  ["M5", 108.012, 34.670],
+  ["M5", 108.012, 44.235],
+  ["M5", 108.012, 53.800],
+  ["M5", 108.012, 63.365],
+  ["M5", 108.012, 72.930],
+  ["M5", 108.012, 82.495],
+  ["M5", 108.012, 92.060],
+  ["M5", 108.012, 101.625],
+  ["M5", 108.012, 111.190],
+  ["M5", 108.012, 120.755],
+  ["M5", 103.980, 5.975],
+  ["M5", 103.980, 15.540],
+  ["M5", 103.980, 25.105],
+  ["M5", 103.980, 34.670],
+  ["M5", 103.980, 44.235],
+  ["M5", 103.980, 53.800],
+  ["M5", 103.980, 63.365],
+  ["M5", 103.980, 72.930],
+  ["M5", 103.980, 82.495],
+  ["M5", 103.980, 92.060],
+  ["M5", 103.980, 101.625],
+  ["M5", 103.980, 111.190],
+  ["M5", 103.980, 120.755],
+  ["M5", 99.948, 5.975],
+  ["M5", 99.948, 15.540],
+  ["M5", 99.948, 25.105],
+  ["M5", 99.948, 34.670],
+  ["M5", 99.948, 44.235],
+  ["M5", 99.948, 53.800],
+  ["M5", 99.948, 63.365],
+  ["M5", 99.948, 72.930],
+  ["M5", 99.948, 82.495],
+  ["M5", 99.948, 92.060],
+  ["M5", 99.948, 101.625],
+  ["M5", 99.948, 111.190],
+  ["M5", 99.948, 120.755],
+  ["M5", 95.916, 5.975],
+  ["M5", 95.916, 15.540],
+  ["M5", 95.916, 25.105],
+  ["M5", 95.916, 34.670],
+  ["M5", 95.916, 44.235],
+  ["M5", 95.916, 53.800],
+  ["M5", 95.916, 63.365],
+  ["M5", 95.916, 72.930],
+  ["M5", 95.916, 82.495],
+  ["M5", 95.916, 92.060],
+  ["M5", 95.916, 101.625],
+  ["M5", 95.916, 111.190],
+  ["M5", 95.916, 120.755],
+  ["M5", 91.884, 5.975],
+  ["M5", 91.884, 15.540],
+  ["M5", 91.884, 25.105],
+  ["M5", 91.884, 34.670],
+  ["M5", 91.884, 44.235],
+  ["M5", 91.884, 53.800],
+  ["M5", 91.884, 63.365],
+  ["M5", 91.884, 72.930],
+  ["M5", 91.884, 82.495],
+  ["M5", 91.884, 92.060],
+  ["M5", 91.884, 101.625],
+  ["M5", 91.884, 111.190],
+  ["M5", 91.884, 120.755],
+  ["M5", 87.852, 5.975],
+  ["M5", 87.852, 15.540],
+  ["M5", 87.852, 25.105],
+  ["M5", 87.852, 34.670],
+  ["M5", 87.852, 44.235],
+  ["M5", 87.852, 53.800],
+  ["M5", 87.852, 63.365],
+  ["M5", 87.852, 72.930],
+  ["M5", 87.852, 82.495],
+  ["M5", 87.852, 92.060],
+  ["M5", 87.852, 101.625],
+  ["M5", 87.852, 111.190],
+  ["M5", 87.852, 120.755],
+  ["M5", 83.820, 5.975],
+  ["M5", 83.820, 15.540],
+  ["M5", 83.820, 25.105],
+  ["M5", 83.820, 34.670],
+  ["M5", 83.820, 44.235],
+  ["M5", 83.820, 53.800],
+  ["M5", 83.820, 63.365],
+  ["M5", 83.820, 72.930],
+  ["M5", 83.820, 82.495],
+  ["M5", 83.820, 92.060],
+  ["M5", 83.820, 101.625],
+  ["M5", 83.820, 111.190],
+  ["M5", 83.820, 120.755],
+  ["M5", 79.788, 5.975],
+  ["M5", 79.788, 15.540],
+  ["M5", 79.788, 25.105],
+  ["M5", 79.788, 34.670],
+  ["M5", 79.788, 44.235],
+  ["M5", 79.788, 53.800],
+  ["M5", 79.788, 63.365],
+  ["M5", 79.788, 72.930],
+  ["M5", 79.788, 82.495],
+  ["M5", 79.788, 92.060],
+  ["M5", 79.788, 101.625],
+  ["M5", 79.788, 111.190],
+  ["M5", 79.788, 120.755],
+  ["M5", 75.756, 5.975],
+  ["M5", 75.756, 15.540],
+  ["M5", 75.756, 25.105],
+  ["M5", 75.756, 34.670],
+  ["M5", 75.756, 44.235],
+  ["M5", 75.756, 53.800],
+  ["M5", 75.756, 63.365],
+  ["M5", 75.756, 72.930],
+  ["M5", 75.756, 82.495],
+  ["M5", 75.756, 92.060],
+  ["M5", 75.756, 101.625],
+  ["M5", 75.756, 111.190],
+  ["M5", 75.756, 120.755],
+  ["M5", 71.724, 5.975],
+  ["M5", 71.724, 15.540],
+  ["M5", 71.724, 25.105],
+  ["M5", 71.724, 34.670],
+  ["M5", 71.724, 44.235],
+  ["M5", 71.724, 53.800],
+  ["M5", 71.724, 63.365],
+  ["M5", 71.724, 72.930],
+  ["M5", 71.724, 82.495],
+  ["M5", 71.724, 92.060],
+  ["M5", 71.724, 101.625],
+  ["M5", 71.724, 111.190],
+  ["M5", 71.724, 120.755],
+  ["M5", 67.692, 5.975],
+  ["M5", 67.692, 15.540],
+  ["M5", 67.692, 25.105],
+  ["M5", 67.692, 34.670],
+  ["M5", 67.692, 44.235],
+  ["M5", 67.692, 53.800],
+  ["M5", 67.692, 63.365],
+  ["M5", 67.692, 72.930],
+  ["M5", 67.692, 82.495],
+  ["M5", 67.692, 92.060],
+  ["M5", 67.692, 101.625],
+  ["M5", 67.692, 111.190],
+  ["M5", 67.692, 120.755],
+  ["M5", 63.660, 5.975],
+  ["M5", 63.660, 15.540],
+  ["M5", 63.660, 25.105],
+  ["M5", 63.660, 34.670],
+  ["M5", 63.660, 44.235],
+  ["M5", 63.660, 53.800],
+  ["M5", 63.660, 63.365],
+  ["M5", 63.660, 72.930],
+  ["M5", 63.660, 82.495],
+  ["M5", 63.660, 92.060],
+  ["M5", 63.660, 101.625],
+  ["M5", 63.660, 111.190],
+  ["M5", 63.660, 120.755],
+  ["M5", 59.628, 5.975],
+  ["M5", 59.628, 15.540],
+  ["M5", 59.628, 25.105],
+  ["M5", 59.628, 34.670],
+  ["M5", 59.628, 44.235],
+  ["M5", 59.628, 53.800],
+  ["M5", 59.628, 63.365],
+  ["M5", 59.628, 72.930],
+  ["M5", 59.628, 82.495],
+  ["M5", 59.628, 92.060],
+  ["M5", 59.628, 101.625],
+  ["M5", 59.628, 111.190],
+  ["M5", 59.628, 120.755],
+  ["M5", 55.596, 5.975],
+  ["M5", 55.596, 15.540],
+  ["M5", 55.596, 25.105],
+  ["M5", 55.596, 34.670],
+  ["M5", 55.596, 44.235],
+  ["M5", 55.596, 53.800],
+  ["M5", 55.596, 63.365],
+  ["M5", 55.596, 72.930],
+  ["M5", 55.596, 82.495],
+  ["M5", 55.596, 92.060],
+  ["M5", 55.596, 101.625],
+  ["M5", 55.596, 111.190],
+  ["M5", 55.596, 120.755],
+  ["M5", 51.564, 5.975],
+  ["M5", 51.564, 15.540],
+  ["M5", 51.564, 25.105],
+  ["M5", 51.564, 34.670],
+  ["M5", 51.564, 44.235],
+  ["M5", 51.564, 53.800],
+  ["M5", 51.564, 63.365],
+  ["M5", 51.564, 72.930],
+  ["M5", 51.564, 82.495],
+  ["M5", 51.564, 92.060],
+  ["M5", 51.564, 101.625],
+  ["M5", 51.564, 111.190],
+  ["M5", 51.564, 120.755],
+  ["M5", 47.532, 5.975],
+  ["M5", 47.532, 15.540],
+  ["M5", 47.532, 25.105],
+  ["M5", 47.532, 34.670],
+  ["M5", 47.532, 44.235],
+  ["M5", 47.532, 53.800],
+  ["M5", 47.532, 63.365],
+  ["M5", 47.532, 72.930],
+  ["M5", 47.532, 82.495],
+  ["M5", 47.532, 92.060],
+  ["M5", 47.532, 101.625],
+  ["M5", 47.532, 111.190],
+  ["M5", 47.532, 120.755],
+  ["M5", 43.500, 5.975],
+  ["M5", 43.500, 15.540],
+  ["M5", 43.500, 25.105],
+  ["M5", 43.500, 34.670],
+  ["M5", 43.500, 44.235],
+  ["M5", 43.500, 53.800],
+  ["M5", 43.500, 63.365],
+  ["M5", 43.500, 72.930],
+  ["M5", 43.500, 82.495],
+  ["M5", 43.500, 92.060],
+  ["M5", 43.500, 101.625],
+  ["M5", 43.500, 111.190],
+  ["M5", 43.500, 120.755],
+  ["M5", 39.468, 5.975],
+  ["M5", 39.468, 15.540],
+  ["M5", 39.468, 25.105],
+  ["M5", 39.468, 34.670],
+  ["M5", 39.468, 44.235],
+  ["M5", 39.468, 53.800],
+  ["M5", 39.468, 63.365],
+  ["M5", 39.468, 72.930],
+  ["M5", 39.468, 82.495],
+  ["M5", 39.468, 92.060],
+  ["M5", 39.468, 101.625],
+  ["M5", 39.468, 111.190],
+  ["M5", 39.468, 120.755],
+  ["M5", 35.436, 5.975],
+  ["M5", 35.436, 15.540],
+  ["M5", 35.436, 25.105],
+  ["M5", 35.436, 34.670],
+  ["M5", 35.436, 44.235],
+  ["M5", 35.436, 53.800],
+  ["M5", 35.436, 63.365],
+  ["M5", 35.436, 72.930],
+  ["M5", 35.436, 82.495],
+  ["M5", 35.436, 92.060],
+  ["M5", 35.436, 101.625],
+  ["M5", 35.436, 111.190],
+  ["M5", 35.436, 120.755],
+  ["M5", 31.404, 5.975],
+  ["M5", 31.404, 15.540],
+  ["M5", 31.404, 25.105],
+  ["M5", 31.404, 34.670],
+  ["M5", 31.404, 44.235],
+  ["M5", 31.404, 53.800],
+  ["M5", 31.404, 63.365],
+  ["M5", 31.404, 72.930],
+  ["M5", 31.404, 82.495],
+  ["M5", 31.404, 92.060],
+  ["M5", 31.404, 101.625],
+  ["M5", 31.404, 111.190],
+  ["M5", 31.404, 120.755],
+  ["M5", 27.372, 5.975],
+  ["M5", 27.372, 15.540],
+  ["M5", 27.372, 25.105],
+  ["M5", 27.372, 34.670],
+  ["M5", 27.372, 44.235],
+  ["M5", 27.372, 53.800],
+  ["M5", 27.372, 63.365],
+  ["M5", 27.372, 72.930],
+  ["M5", 27.372, 82.495],
+  ["M5", 27.372, 92.060],
+  ["M5", 27.372, 101.625],
+  ["M5", 27.372, 111.190],
+  ["M5", 27.372, 120.755],
+  ["M5", 23.340, 5.975],
+  ["M5", 23.340, 15.540],
+  ["M5", 23.340, 25.105],
+  ["M5", 23.340, 34.670],
+  ["M5", 23.340, 44.235],
+  ["M5", 23.340, 53.800],
+  ["M5", 23.340, 63.365],
+  ["M5", 23.340, 72.930],
+  ["M5", 23.340, 82.495],
+  ["M5", 23.340, 92.060],
+  ["M5", 23.340, 101.625],
+  ["M5", 23.340, 111.190],
+  ["M5", 23.340, 120.755],
+  ["M5", 19.308, 5.975],
+  ["M5", 19.308, 15.540],
+  ["M5", 19.308, 25.105],
+  ["M5", 19.308, 34.670],
+  ["M5", 19.308, 44.235],
+  ["M5", 19.308, 53.800],
+  ["M5", 19.308, 63.365],
+  ["M5", 19.308, 72.930],
+  ["M5", 19.308, 82.495],
+  ["M5", 19.308, 92.060],
+  ["M5", 19.308, 101.625],
+  ["M5", 19.308, 111.190],
+  ["M5", 19.308, 120.755],
+  ["M5", 15.276, 5.975],
+  ["M5", 15.276, 15.540],
+  ["M5", 15.276, 25.105],
+  ["M5", 15.276, 34.670],
+  ["M5", 15.276, 44.235],
+  ["M5", 15.276, 53.800],
+  ["M5", 15.276, 63.365],
+  ["M5", 15.276, 72.930],
+  ["M5", 15.276, 82.495],
+  ["M5", 15.276, 92.060],
+  ["M5", 15.276, 101.625],
+  ["M5", 15.276, 111.190],
+  ["M5", 15.276, 120.755],
+  ["M5", 11.244, 5.975],
+  ["M5", 11.244, 15.540],
+  ["M5", 11.244, 25.105],
+  ["M5", 11.244, 34.670],
+  ["M5", 11.244, 44.235],
+  ["M5", 11.244, 53.800],
+  ["M5", 11.244, 63.365],
+  ["M5", 11.244, 72.930],
+  ["M5", 11.244, 82.495],
+  ["M5", 11.244, 92.060],
+  ["M5", 11.244, 101.625],
+  ["M5", 11.244, 111.190],
+  ["M5", 11.244, 120.755],
+  ["M5", 7.212, 5.975],
+  ["M5", 7.212, 15.540],
+  ["M5", 7.212, 25.105],
+  ["M5", 7.212, 34.670],
+  ["M5", 7.212, 44.235],
+  ["M5", 7.212, 53.800],
+  ["M5", 7.212, 63.365],
+  ["M5", 7.212, 72.930],
+  ["M5", 7.212, 82.495],
+  ["M5", 7.212, 92.060],
+  ["M5", 7.212, 101.625],
+  ["M5", 7.212, 111.190],
+  ["M5", 7.212, 120.755],
+  ["M5", 3.180, 5.975],
+  ["M5", 3.180, 15.540],
+  ["M5", 3.180, 25.105],
+  ["M5", 3.180, 34.670],
+  ["M5", 3.180, 44.235],
+  ["M5", 3.180, 53.800],
+  ["M5", 3.180, 63.365],
+  ["M5", 3.180, 72.930],
+  ["M5", 3.180, 82.495],
+  ["M5", 3.180, 92.060],
+  ["M5", 3.180, 101.625],
+  ["M5", 3.180, 111.190],
+  ["M5", 3.180, 120.755],
 ]

@@ -40,6 +40,24 @@ proc port_net {block name} {
   return $net
 }
 
+proc remove_unloaded_drivers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] <= 1} {
+    set source "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} return
+      set driver [$iterm getInst]
+      foreach pin [$driver getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+          set source [$pin getNet]
+        }
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    set net $source
+  }
+}
+
 # The flops are split into horizontal bands of equal count, one a chain. Each
 # chain runs east along the lower half of its band and back west along the
 # upper half, so that both of its ends lie near the west pins. SDFH has only
@@ -64,19 +82,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
 
-  # the port was tied low in the RTL
+  # The port was tied low in the RTL, and synthesis buffered the tie cell.
+  # Driver cells left without a load go with the old net.
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set tied [$bterm getNet]
   $bterm disconnect
   $bterm connect $previous
-  if {$tied ne "NULL" && [llength [$tied getITerms]] <= 1 && [llength [$tied getBTerms]] == 0} {
-    foreach iterm [$tied getITerms] {
-      set driver [$iterm getInst]
-      if {[string match TIE* [[$driver getMaster] getName]]} {
-        odb::dbInst_destroy $driver
-      }
-    }
-    odb::dbNet_destroy $tied
-  }
+  remove_unloaded_drivers $tied
+
   puts "scan stitch: chain $chain holds [llength $order] flops"
 }

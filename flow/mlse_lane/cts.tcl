@@ -45,7 +45,7 @@ proc driven_buffers {net} {
   set buffers {}
   foreach sink [$net getITerms] {
     set inst [$sink getInst]
-    if {[$sink isInputSignal] && [[$inst getMaster] getName] in $::clock_buffer_masters} {
+    if {[$sink isInputSignal] && [string match BUFx* [[$inst getMaster] getName]]} {
       lappend buffers $inst
     }
   }
@@ -58,7 +58,6 @@ proc output_net {inst} {
   }
 }
 
-set clock_buffer_masters {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tree_buffers {}
 set pending [driven_buffers $clock_net]
 while {[llength $pending]} {
@@ -156,7 +155,7 @@ foreach iterm $macro_clock_pins {
 
 # move a buffer's input one level up the tree until its macro is early enough
 set macro_offset_ps 25.0
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
   set climbed 0
   foreach iterm $macro_clock_pins buffer $macro_buffers {

@@ -35,9 +35,9 @@ foreach inst $row_cells {
   set_pdnsim_inst_power -inst [$inst getName] -power $share
 }
 
-# The top's stacked vias land on every M5 strap at most 10 um apart, centred
-# along the strap.
-set step [expr {round($::env(FEED_STEP) * $dbu)}]
+# The top's M8 straps cross the partition in VDD and VSS rows, and its stacked
+# vias land on every M5 strap of the same net in those rows.
+set pitch [expr {round($::env(FEED_PITCH) * $dbu)}]
 set sources [open $report_dir/power_sources.toml w]
 puts $sources "# feed points on the M5 straps, written by make lane-power-sources"
 puts $sources "\[power\]"
@@ -46,15 +46,15 @@ set volts [dict create VDD $supply VSS 0.0]
 set worst {}
 foreach net_name {VDD VSS} {
   set_pdnsim_net_voltage -net $net_name -voltage [dict get $volts $net_name]
+  set first [expr {round($::env(FEED_${net_name}) * $dbu)}]
   set points {}
   foreach bpin [[[$block findNet $net_name] getBTerms] getBPins] {
     foreach box [$bpin getBoxes] {
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set length [expr {[$box yMax] - [$box yMin]}]
-      set count [expr {$length / $step + 1}]
-      set y [expr {[$box yMin] + ($length - ($count - 1) * $step) / 2}]
-      for {set point 0} {$point < $count} {incr point} {
-        lappend points [list $x [expr {$y + $point * $step}]]
+      for {set y $first} {$y < [$box yMax]} {incr y $pitch} {
+        if {$y > [$box yMin]} {
+          lappend points [list $x $y]
+        }
       }
     }
   }

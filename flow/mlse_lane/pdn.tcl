@@ -9,9 +9,10 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails on M1 and M2 and straps on M5, which carry the block pins. VDD and VSS
-# straps stand half a pitch apart so that they can be widened over the macros.
-set strap_width 0.12
+# Rails on M1 and M2 and straps on M5, which carry the block pins. A strap
+# keeps one width along its whole length, because the deck takes a change of
+# width on M5 for a bend (M5.AUX.3).
+set strap_width $::env(STRAP_WIDTH)
 set strap_pitch $::env(STRAP_PITCH)
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -26,37 +27,6 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeregfile_64x
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
-
-# widen the straps where they cross a macro
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set wide [expr {round($::env(STRAP_WIDTH_MACRO) * $dbu)}]
-set m5 [[$block getTech] findLayer M5]
-set widened 0
-foreach net_name {VDD VSS} {
-  set net [$block findNet $net_name]
-  foreach swire [$net getSWires] {
-    set straps {}
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [$box getTechLayer] eq $m5} {
-        lappend straps [list [$box xMin] [$box xMax]]
-      }
-    }
-    foreach inst [$block getInsts] {
-      if {![[$inst getMaster] isBlock]} continue
-      set macro [$inst getBBox]
-      foreach strap $straps {
-        lassign $strap x1 x2
-        set center [expr {($x1 + $x2) / 2}]
-        if {$x1 < [$macro xMin] || $x2 > [$macro xMax]} continue
-        odb::dbSBox_create $swire $m5 [expr {$center - $wide / 2}] [$macro yMin] \
-          [expr {$center + $wide / 2}] [$macro yMax] STRIPE
-        incr widened
-      }
-    }
-  }
-}
-puts "pdn: $widened strap segments widened over the macros"
 
 foreach net_name {VDD VSS} {
   check_power_grid -net $net_name
