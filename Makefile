@@ -11,7 +11,7 @@ export PLATFORM_DIR THREADS
 export FLOW_DIR := flow
 export TMPDIR := /tmp
 
-.DEFAULT_GOAL := lane-place
+.DEFAULT_GOAL := handoff
 
 .PHONY: setup
 setup:
@@ -237,3 +237,18 @@ lane-bench:
 ci:
 	scripts/ci.sh
 
+# The pictures in runs/ and the README are scaled from the flow's own images.
+.PHONY: pictures
+pictures:
+	klayout -zz -rd src=$(LANE_DIR)/reports/final_layout.png -rd big=runs/mlse_lane/final_layout.png \
+	  -rd small=runs/mlse_lane/final_layout_small.png -r scripts/scale_image.py
+
+# hand-off views of both levels: GDS, LEF, Liberty, netlists, SPEF and SDC
+.PHONY: handoff
+handoff: lane-views top-handoff
+
+# Both levels from scratch to GDS, sign-off of each and the project's own
+# checks. It takes hours, so CI does not run it.
+.PHONY: signoff
+signoff:
+	THREADS=$(THREADS) scripts/signoff.sh

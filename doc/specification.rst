@@ -213,6 +213,15 @@ logic synthesizes to 17,771 cells (commit 68258b4) against the estimate of
 14,000, most of them the 4,736 result bits, their read select and 2,471
 buffers.
 
+RTL freeze
+----------
+
+The RTL of both levels is frozen as of commit 91c109d, its last change. At
+the lane's 50% starting utilization the partition is 147.80 x 123.93 um, and
+the top outline that follows from it (see Top floorplan) is
+803.58 x 267.86 um, 215,247 um2. A later change of the RTL needs a reason from
+a report, a review finding or a failing test, and its run record names it.
+
 Lane floorplan
 --------------
 
@@ -227,8 +236,10 @@ placement blockage keeps free. The four engines fill vertical slices under
 their macro pairs. The sample pins are on the south edge, and every other
 pin (configuration, capture control, readout, clock, reset and test) is on
 the west edge, which faces the top's logic band. The lane routes signals on
-M1 to M5 and carries its supply pins on M5 straps, which cross the macros'
-M4 supply pins and are widened over the macro row.
+M1 to M5 and carries its supply pins on M5 straps of 0.216 um, VDD and VSS
+alternating every 2.016 um, which cross the macros' M4 supply pins. A strap
+keeps one width along its whole length, because the rule deck reads a change
+of width on M5 as a bend.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -307,9 +318,10 @@ A partition draws about 34 mW, 24 mW of it in its macros at 3 mW each (an
 estimate from the abstract model), on 0.018 mm2. The static drop limit of 3%
 is shared as 1% in the partition and 2% at the top, since their drops add.
 The partition's own drop run is fed at the points where the top's vias land,
-every 10 um along each M5 strap, so that the drop along the straps is counted.
-On the floorplan grid it gives 3.51 mV on VDD and 3.54 mV on VSS at 0.70 V,
-0.50% of the supply. Sign-off's run on the routed lane (run S1) measures
+on each M5 strap in the rows of the top's M8 straps of the same net (VDD at
+3.175 um plus multiples of 9.565 um from the partition's south edge, VSS at
+5.975 um), so that the drop along the straps is counted. On the floorplan grid
+it gives 2.90 mV on VDD and 2.36 mV on VSS at 0.70 V, 0.41% of the supply. Sign-off's run on the routed lane (run S1) measures
 80.5 mW on the workload, 59.6 mW of it in the macros, whose abstract view
 gives more internal power than the 3 mW estimate, and a drop of 0.83%. Both
 figures rest on the macro's typical-only view and are estimates.

@@ -11,19 +11,32 @@ TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULT_DIR=$(TOP_DIR) REPORT_DIR=$(TOP_DI
   LANE_LEF=$(TOP_VIEWS)/mlse_lane.lef LANE_LIB=$(TOP_VIEWS)/mlse_lane_SS.lib
 OPENROAD := openroad -no_init -no_splash -exit
 
-# partition views, from its placement or, until it is placed, its floorplan
+# Partition views. The routed lane's views are copied from LANE_VIEWS_DIR when
+# it holds them. Otherwise, as in CI, which never routes the lane, they are
+# written from its placement or, until it is placed, its floorplan, and the
+# layout stages that need the lane's GDS stop.
+LANE_VIEWS_DIR ?= $(LANE_DIR)/views
+LANE_VIEW_FILES := $(addprefix $(LANE_VIEWS_DIR)/,mlse_lane.lef mlse_lane_SS.lib mlse_lane_TT.lib mlse_lane_FF.lib 6_final.gds)
+LANE_VIEWS_ROUTED := $(if $(filter-out $(wildcard $(LANE_VIEW_FILES)),$(LANE_VIEW_FILES)),,yes)
 TOP_LANE_ODB ?= $(firstword $(wildcard $(LANE_DIR)/3_place.odb) $(LANE_DIR)/2_2_pdn.odb)
 TOP_LANE_SDC ?= constraints/mlse_lane/func.sdc
 
 .PHONY: top-lane_views
 top-lane_views: setup
 	@mkdir -p $(TOP_VIEWS)
+ifeq ($(LANE_VIEWS_ROUTED),yes)
+	@rm -f $(TOP_VIEWS)/lane_views_SS.hash $(TOP_VIEWS)/lane_views_TT.hash $(TOP_VIEWS)/lane_views_FF.hash
+	@$(STAGE) lane_views_routed $(TOP_VIEWS) $(LANE_VIEW_FILES) \
+	  -- bash -c 'cp $(filter %.lef %.lib,$(LANE_VIEW_FILES)) $(TOP_VIEWS)/ && cp $(LANE_VIEWS_DIR)/6_final.gds $(TOP_VIEWS)/mlse_lane.gds'
+else
+	@rm -f $(TOP_VIEWS)/lane_views_routed.hash $(TOP_VIEWS)/mlse_lane.gds
 	@for corner in SS FF TT; do \
 	  $(STAGE) lane_views_$$corner $(TOP_VIEWS) $(SETUP_HASH) flow/mlse_monitor/lane_views.tcl \
 	    $(TOP_LANE_ODB) $(TOP_LANE_SDC) \
 	    -- env PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DIR=$(TOP_VIEWS) CORNER=$$corner \
 	    LANE_ODB=$(TOP_LANE_ODB) LANE_SDC=$(TOP_LANE_SDC) $(OPENROAD) flow/mlse_monitor/lane_views.tcl; \
 	done
+endif
 
 .PHONY: top-synth
 top-synth: top-lane_views
@@ -62,11 +75,82 @@ top-place: top-drop
 	  -rd lefs="$(abspath $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(TOP_VIEWS)/mlse_lane.lef)" \
 	  -rd png_file=$(TOP_DIR)/reports/place_layout.png -rd width=1200 > $(TOP_DIR)/logs/place_image.log 2>&1
 
+# back end, repaired at SS and FF with the flow's own constraints
+TOP_BACK_ENV = $(TOP_ENV) VIEW_DIR=$(TOP_VIEWS) CORNERS="slow fast" TOP_SDC=constraints/mlse_monitor/flow.sdc
+TOP_CORNER_VIEWS = $(TOP_VIEWS)/mlse_lane_SS.lib $(TOP_VIEWS)/mlse_lane_FF.lib
+TOP_SDCS = constraints/mlse_monitor/func.sdc constraints/mlse_monitor/flow.sdc constraints/mlse_monitor/shift.sdc
+
+.PHONY: top-cts
+top-cts: top-place
+	@$(STAGE) 4_cts $(TOP_DIR) flow/mlse_monitor/cts.tcl flow/mlse_monitor/corners.tcl $(TOP_DIR)/3_place.odb \
+	  $(TOP_CORNER_VIEWS) $(TOP_SDCS) \
+	  -- env $(TOP_BACK_ENV) $(OPENROAD) flow/mlse_monitor/cts.tcl
+	@for mode in func shift; do \
+	  $(STAGE) 4_timing_$$mode $(TOP_DIR) flow/mlse_monitor/stage_timing.tcl $(TOP_DIR)/4_cts.hash \
+	    -- env $(TOP_BACK_ENV) TIMING_STAGE=4_cts MODE=$$mode $(OPENROAD) flow/mlse_monitor/stage_timing.tcl || exit 1; \
+	done
+
+.PHONY: top-route
+top-route: top-cts
+	@$(STAGE) 5_1_grt $(TOP_DIR) flow/mlse_monitor/route.tcl $(TOP_DIR)/4_cts.odb $(TOP_CORNER_VIEWS) \
+	  -- env $(TOP_BACK_ENV) $(OPENROAD) flow/mlse_monitor/route.tcl
+	@$(STAGE) 5_2_route $(TOP_DIR) flow/mlse_monitor/detail_route.tcl $(TOP_DIR)/5_1_grt.odb \
+	  -- env $(TOP_BACK_ENV) $(OPENROAD) flow/mlse_monitor/detail_route.tcl
+
+TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_VIEWS)/mlse_lane.lef
+TOP_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_VIEWS)/mlse_lane.gds
+
+# The partition's GDS is merged as it stands. Its histogram macros have no
+# layout in the kit, so they stay empty cells.
+.PHONY: top-final
+top-final: top-route
+	@test -f $(TOP_VIEWS)/mlse_lane.gds || { echo "no routed lane views in $(LANE_VIEWS_DIR)"; exit 1; }
+	@$(STAGE) 6_final $(TOP_DIR) flow/mlse_monitor/final.tcl $(TOP_DIR)/5_route.odb \
+	  -- env $(TOP_BACK_ENV) $(OPENROAD) flow/mlse_monitor/final.tcl
+	@$(STAGE) 6_gds $(TOP_DIR) $(TOP_DIR)/6_final.def $(TOP_LEFS) $(TOP_GDS) \
+	  -- bash -c 'python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(TOP_DIR)/klayout.lyt \
+	    --lef-files $(TOP_LEFS) --reference-dir $(TOP_DIR) \
+	  && GDS_ALLOW_EMPTY="fakeregfile_64x64" klayout -zz -rd design_name=mlse_monitor \
+	    -rd in_def=$(TOP_DIR)/6_final.def -rd in_files="$(TOP_GDS)" -rd seal_file= \
+	    -rd out_file=$(TOP_DIR)/6_final.gds -rd tech_file=$(TOP_DIR)/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py'
+	@for mode in func shift; do \
+	  $(STAGE) 6_timing_$$mode $(TOP_DIR) flow/mlse_monitor/stage_timing.tcl $(TOP_DIR)/6_final.hash \
+	    $(TOP_CORNER_VIEWS) \
+	    -- env $(TOP_BACK_ENV) TIMING_STAGE=6_final MODE=$$mode SPEF_FILE=$(TOP_DIR)/6_final.spef \
+	    SDC_OUT=$(TOP_DIR)/6_final_$$mode.sdc $(OPENROAD) flow/mlse_monitor/stage_timing.tcl || exit 1; \
+	done
+	@$(STAGE) 6_images $(TOP_DIR) flow/mlse_monitor/images.tcl $(TOP_DIR)/6_final.hash \
+	  -- env $(TOP_BACK_ENV) QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/mlse_monitor/images.tcl
+
+# Hand-off views of the top. The kit has one set of extraction rules, so the
+# three corners' SPEF are the same extraction.
+TOP_HANDOFF := $(TOP_DIR)/handoff
+
+.PHONY: top-handoff
+top-handoff: top-final
+	@mkdir -p $(TOP_HANDOFF)
+	cp $(TOP_DIR)/6_final.gds $(TOP_HANDOFF)/mlse_monitor.gds
+	cp $(TOP_DIR)/6_final.v $(TOP_HANDOFF)/mlse_monitor.v
+	for corner in SS TT FF; do cp $(TOP_DIR)/6_final.spef $(TOP_HANDOFF)/mlse_monitor_$$corner.spef; done
+	for mode in func shift; do cp $(TOP_DIR)/6_final_$$mode.sdc $(TOP_HANDOFF)/mlse_monitor_$$mode.sdc; done
+
+# The whole sign-off takes hours, so it is started by hand and not by CI.
+.PHONY: top-signoff
+top-signoff: top-handoff
+	signoff run $(TOP_CONFIG) --out $(BUILD)/signoff/mlse_monitor -j $(THREADS) \
+	  -D lane_views=$(LANE_VIEWS_DIR) $(SIGNOFF_ARGS)
+
 .PHONY: top-signoff-early
 top-signoff-early: top-place
-	signoff run $(TOP_CONFIG) --early $(TOP_DIR)/3_place.odb --out $(BUILD)/signoff_early_top -j $(THREADS)
+	signoff run $(TOP_CONFIG) --early $(TOP_DIR)/3_place.odb --out $(BUILD)/signoff_early_top -j $(THREADS) \
+	  -D lane_views=$(TOP_VIEWS)
 
-# CI does not place the top, so its early sign-off reads the synthesized netlist.
+# CI does not place the top, so its early sign-off reads the synthesized
+# netlist, with the partition's views that the flow wrote.
 .PHONY: top-ci-early
 top-ci-early: top-synth
-	signoff run $(TOP_CONFIG) --early $(TOP_DIR)/1_synth.v --out $(BUILD)/signoff_early_top -j $(THREADS)
+	signoff run $(TOP_CONFIG) --early $(TOP_DIR)/1_synth.v --out $(BUILD)/signoff_early_top -j $(THREADS) \
+	  -D lane_views=$(TOP_VIEWS)

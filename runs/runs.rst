@@ -90,6 +90,96 @@ area over the core.
      - 0
      - 34 router markers, then DRT-1231
      - not written
+   * - L3
+     - RTL 91c109d, stages 7d5f003
+     - ``mlse_lane``
+     - placement, straps of one width, feed rows of the top
+     - +141.7
+     - 0
+     - +11.3
+     - 0
+     - not routed
+     - 8,571, 50%
+   * - C6
+     - RTL 91c109d, stages 7d5f003
+     - ``mlse_lane``
+     - clock tree, macro buffers up to six levels up
+     - +26.9
+     - 0
+     - +9.7
+     - 0
+     - not routed
+     - 9,287, 54%
+   * - R5
+     - RTL 91c109d, stages 7d5f003
+     - ``mlse_lane``
+     - detailed route, extracted and read back
+     - +13.8
+     - 0
+     - -2.3
+     - 0
+     - 0 router markers
+     - not recorded
+   * - E1
+     - RTL 91c109d, stages 3be06d2
+     - ``mlse_lane``
+     - hold round on R3 with wires removed near the buffers, crashed
+     - not timed
+     - not timed
+     - -15.8 before repair
+     - 0
+     - 1.4 million router markers, then a crash
+     - not written
+   * - E2
+     - RTL 91c109d, stages 7d5f003 without slew repair
+     - ``mlse_lane``
+     - post-route repair on R5, routed again in full
+     - not timed in the flow
+     - 0
+     - not timed in the flow
+     - 0
+     - 0 router markers
+     - 7,343 cells
+   * - S2
+     - RTL 91c109d, stages of E2
+     - ``mlse_lane``
+     - full sign-off of E2
+     - +37.7
+     - 0
+     - +4.7
+     - 0
+     - 0 deck markers
+     - 9,215, 54%
+   * - E3
+     - RTL 91c109d, stages 7d5f003 with slew repair
+     - ``mlse_lane``
+     - post-route repair on R5, stopped before its route
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not routed
+     - not written
+   * - E4
+     - RTL 91c109d, this commit's stages
+     - ``mlse_lane``
+     - post-route repair on R5 with buffer sizing, routed again in full
+     - not timed in the flow
+     - 0
+     - not timed in the flow
+     - 0
+     - 0 router markers
+     - 7,343 cells
+   * - S3
+     - RTL 91c109d, stages of E4
+     - ``mlse_lane``
+     - full sign-off of E4, OPEN on the mutant bar alone
+     - +43.0
+     - 0
+     - +7.5
+     - 0
+     - 0 deck markers
+     - 9,216, 54%
    * - T1
      - 68258b4
      - ``mlse_monitor``
@@ -107,5 +197,5 @@ against 26,000 (commit 9550848), the top's own logic 17,771 against 14,000
 
 Records: ``lane_floorplan_drop.rst`` (the drop run and the rows beside the
 macros), ``lane_place.rst`` (L1 and L2), ``lane_clock_tree.rst`` (C1 to C4), ``lane_route.rst`` (R1 to R4),
-``lane_signoff.rst`` (S1), ``top_floorplan_place.rst`` (T1). R3's slack is the flow's own, with ``scan_en``
+``lane_signoff.rst`` (S1), ``lane_second_pass.rst`` (L3 to S3), ``top_floorplan_place.rst`` (T1). R3's slack is the flow's own, with ``scan_en``
 free and in-session extraction, and reads hold 35 ps worse than sign-off's.

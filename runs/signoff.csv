@@ -3,15 +3,15 @@ mlse_lane,bench_beats_per_cycle,1
 mlse_lane,bench_cycles,3524
 mlse_lane,bench_dropped_updates,0
 mlse_lane,bench_updates_per_cycle,4
-mlse_lane,cell_area_um2,7192.62
+mlse_lane,cell_area_um2,7343.09
 mlse_lane,core_area_um2,17161.4
 mlse_lane,die_area_um2,18316.6
 mlse_lane,excepted_endpoints,0
 mlse_lane,exceptions,4
-mlse_lane,hold_slack_ns,-0.013583
+mlse_lane,hold_slack_ns,0.007511
 mlse_lane,period_ns,1.25
-mlse_lane,power_mw,80.4993
-mlse_lane,setup_slack_ns,0.10592
+mlse_lane,power_mw,80.5954
+mlse_lane,setup_slack_ns,0.043044
 mlse_lane,synth_cells,47148
 mlse_lane,timed_endpoints,32496
-mlse_lane,wire_length_um,283077
+mlse_lane,wire_length_um,285821

@@ -1,14 +1,16 @@
 include = "signoff/mlse_monitor.limits.toml"
+patience = 6
 design = "designs/mlse_monitor.json"
 
-# The partition's views are the top's own, written from its placement, until
-# it is routed. Its final views are taken with -D lane_views=build/mlse_lane/views.
+# The partition's routed views. A run on a frozen copy of them names its
+# folder with -D lane_views=DIR.
 [vars]
-lane_views = "build/mlse_monitor/lane_views"
+lane_views = "build/mlse_lane/views"
 
 [files]
 synth = "build/mlse_monitor/1_synth.v"
-odb = "build/mlse_monitor/3_place.odb"
+odb = "build/mlse_monitor/6_final.odb"
+gds = "build/mlse_monitor/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -39,7 +41,7 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 [[macro]]
 name = "mlse_lane"
 lef = "$lane_views/mlse_lane.lef"
-gds = "build/mlse_lane/views/6_final.gds"
+gds = "$lane_views/6_final.gds"
 lib = { slow = "$lane_views/mlse_lane_SS.lib", typical = "$lane_views/mlse_lane_TT.lib", fast = "$lane_views/mlse_lane_FF.lib" }
 
 [[inserted]]

@@ -21,6 +21,7 @@ for tool in sta openroad; do
 done
 
 build=${BUILD:-build}
+lane_views=${LANE_VIEWS_DIR:-$build/mlse_lane/views}
 platform=${PLATFORM_DIR:-build/platform/asap7}
 work=$build/scan/flat
 mkdir -p "$work"
@@ -38,7 +39,7 @@ if [ $placed -eq 1 ]; then
       || fail "cannot write the placed top netlist, see $work/write_placed.log"
   fi
 else
-  lane_netlist=$build/mlse_lane/6_final.v
+  lane_netlist=$lane_views/6_final.v
   top_netlist=$build/mlse_monitor/6_final.v
 fi
 for file in "$lane_netlist" "$top_netlist"; do
@@ -50,32 +51,29 @@ done
 grep -hoE '^ *[A-Za-z0-9_]+ +\S+ +\(\);' "$lane_netlist" "$top_netlist" | awk '{print $1}' | sort -u \
   | awk '{print "module " $1 " ();\nendmodule"}' > "$work/physical_cells.v"
 
-# parasitics of each level, as signoff extracts them or else from the flow
-spef() {
-  for file in "$build/signoff/$1/parasitics/$2.spef" "$build/$1/6_final.spef"; do
-    if [ -f "$file" ]; then
-      echo "$file"
-      return
-    fi
-  done
-}
+# Each level's netlist and parasitics come from the same layout. The kit has
+# one set of extraction rules, so one SPEF serves every corner.
+lane_spef_file=$lane_views/6_final.spef
+top_spef_file=$build/mlse_monitor/6_final.spef
 
 passed=0
 failed=0
-for session in "setup SS func" "setup SS shift" "hold FF func" "hold FF shift"; do
-  read -r check corner mode <<< "$session"
-  name=${mode}_${check}_$corner
+for session in "SS func" "SS shift" "TT func" "TT shift" "FF func" "FF shift"; do
+  read -r corner mode <<< "$session"
+  name=${mode}_$corner
   lane_spef=
   top_spef=
   if [ $placed -eq 1 ]; then
     echo "$name: parasitics are missing, wires are not timed"
   else
-    lane_spef=$(spef mlse_lane $corner)
-    top_spef=$(spef mlse_monitor $corner)
-    if [ -z "$lane_spef" ] || [ -z "$top_spef" ]; then
-      echo "$name: parasitics are missing for the $corner corner"
-      echo "$name FAIL"
-      failed=$((failed + 1))
+    lane_spef=$lane_spef_file
+    top_spef=$top_spef_file
+    if [ ! -f "$lane_spef" ] || [ ! -f "$top_spef" ]; then
+      echo "$name: parasitics are missing, $lane_spef or $top_spef"
+      for check in setup hold; do
+        echo "${mode}_${check}_$corner FAIL"
+        failed=$((failed + 1))
+      done
       continue
     fi
     echo "$name: parasitics from $top_spef and $lane_spef"
@@ -83,35 +81,37 @@ for session in "setup SS func" "setup SS shift" "hold FF func" "hold FF shift"; 
 
   log=$work/$name.log
   start=$(date +%s)
-  env CORNER=$corner MODE=$mode CHECK=$check IDEAL_CLOCKS=$placed LIB_DIR="$platform/lib/NLDM" \
+  env CORNER=$corner MODE=$mode IDEAL_CLOCKS=$placed LIB_DIR="$platform/lib/NLDM" \
     LANE_NETLIST="$lane_netlist" TOP_NETLIST="$top_netlist" PHYSICAL_CELLS="$work/physical_cells.v" \
     LANE_SPEF="$lane_spef" TOP_SPEF="$top_spef" \
     timeout 3600 sta -no_splash -exit tests/flat_timing/flat_timing.tcl > "$log" 2>&1
   status=$?
-  result=$(grep -E '^result ' "$log" | tail -n 1)
   echo "$name: $(($(date +%s) - start)) s, log $log"
+  grep -E '^(worst (setup|hold) path|[0-9]+ drivers have no parasitics)' "$log" | sed 's/^/  /'
 
-  grep -E '^(worst path|[0-9]+ drivers have no parasitics)' "$log" | sed 's/^/  /'
-
-  if [ $status -ne 0 ] || [ -z "$result" ] || grep -qE '^Error' "$log"; then
-    if grep -qE '^Error' "$log"; then
-      grep -E '^Error|not found for instance' "$log" | sort -u | head -n 5 | sed 's/^/  /'
-    else
-      tail -n 3 "$log" | sed 's/^/  /'
+  for check in setup hold; do
+    item=${mode}_${check}_$corner
+    result=$(grep -E "^result $check " "$log" | tail -n 1)
+    if [ $status -ne 0 ] || [ -z "$result" ] || grep -qE '^Error' "$log"; then
+      if grep -qE '^Error' "$log"; then
+        grep -E '^Error|not found for instance' "$log" | sort -u | head -n 5 | sed 's/^/  /'
+      else
+        tail -n 3 "$log" | sed 's/^/  /'
+      fi
+      echo "$item FAIL"
+      failed=$((failed + 1))
+      continue
     fi
-    echo "$name FAIL"
-    failed=$((failed + 1))
-    continue
-  fi
-  read -r _ _ _ _ _ slack _ violators <<< "$result"
-  echo "  worst slack $slack ps, $violators violating endpoints"
-  if [ "$violators" -eq 0 ] && awk -v slack="$slack" 'BEGIN { exit !(slack >= 0) }'; then
-    echo "$name PASS"
-    passed=$((passed + 1))
-  else
-    echo "$name FAIL"
-    failed=$((failed + 1))
-  fi
+    read -r _ _ _ _ _ slack _ violators <<< "$result"
+    echo "  $check: worst slack $slack ps, $violators violating endpoints"
+    if [ "$violators" -eq 0 ] && awk -v slack="$slack" 'BEGIN { exit !(slack >= 0) }'; then
+      echo "$item PASS"
+      passed=$((passed + 1))
+    else
+      echo "$item FAIL"
+      failed=$((failed + 1))
+    fi
+  done
 done
 
 echo "$passed passed, $failed failed"

@@ -31,7 +31,48 @@ tee -quiet -append -file $eco_report {report_checks -path_delay min -scenes fast
 # slew, setup and hold on the extracted layout
 set block [ord::get_db_block]
 set before [llength [$block getInsts]]
-repair_design -slew_margin 15 -cap_margin 5
+repair_design -slew_margin 5 -cap_margin 5
+
+# repair_design estimates the nets that it repairs, so a net routed far longer
+# than its estimate can still miss the slew limit on the extracted parasitics
+# (a 64-load net at 0.325 ns in sign-off). The buffer that drives such a net
+# is sized up until every sink is 5% inside the limit.
+proc sink_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    foreach edge {rise fall} {
+      set slew [get_property $pin slew_max_$edge]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+tee -quiet -variable slew_report {report_check_types -max_slew -violators}
+set slow_nets {}
+foreach {line pin_name limit} [regexp -all -line -inline {^(\S+/\S+)\s+([0-9.]+)\s+[0-9.]+\s+-} $slew_report] {
+  set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+  dict set slow_nets [get_full_name [get_nets -of_objects $pin]] $limit
+}
+dict for {net_name limit} $slow_nets {
+  set net [get_nets [string map {[ \\[ ] \\]} $net_name]]
+  set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
+  set master [get_property [get_lib_cells -of_objects $driver] name]
+  if {![regexp {^BUFx(\d+)f?_ASAP7_75t_(\w+)$} $master -> strength flavor]} {
+    error "eco: net $net_name misses the slew limit and is not driven by a buffer"
+  }
+  foreach size {BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24} {
+    if {[sink_slew $net] < 0.95 * $limit} break
+    regexp {(\d+)} $size -> larger
+    if {$larger > $strength} {
+      replace_cell $driver ${size}_ASAP7_75t_$flavor
+    }
+  }
+  puts [format "eco: net %s driven by %s, worst sink slew %.1f ps" $net_name \
+    [get_property [get_lib_cells -of_objects $driver] name] [sink_slew $net]]
+}
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 5
 puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added"

@@ -56,7 +56,10 @@ foreach inst $logic {
 }
 puts "band region holds [llength $logic] cells"
 
-global_placement -timing_driven -density 0.6
+# The band holds about 15% cells, and its wires carry the traffic of six
+# partitions round the keep-out, so cells are spread more thinly than the
+# default packing.
+global_placement -timing_driven -density 0.45
 
 source $::env(FLOW_DIR)/mlse_monitor/scan_chains.tcl
 

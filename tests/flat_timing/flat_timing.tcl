@@ -64,16 +64,16 @@ if {$propagated} {
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
 
-# worst paths
-set check $::env(CHECK)
-set delay [expr {$check eq "setup" ? "max" : "min"}]
-report_checks -path_delay $delay -group_path_count 5 -endpoint_path_count 1 \
-  -format full_clock_expanded -fields {slew capacitance fanout input_pin} -digits 3
-report_tns -$delay -digits 3
-report_worst_slack -$delay -digits 3
+# worst paths of each check
+foreach check {setup hold} delay {max min} {
+  report_checks -path_delay $delay -group_path_count 5 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew capacitance fanout input_pin} -digits 3
+  report_tns -$delay -digits 3
+  report_worst_slack -$delay -digits 3
 
-set worst [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
-puts "worst path from [get_full_name [get_property $worst startpoint]] to [get_full_name [get_property $worst endpoint]]"
-set slack [sta::time_sta_ui [sta::worst_slack_cmd $delay]]
-set violators [sta::endpoint_violation_count $delay]
-puts [format "result %s %s %s slack %.3f violators %d" $check $mode $corner $slack $violators]
+  set worst [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+  puts "worst $check path from [get_full_name [get_property $worst startpoint]] to [get_full_name [get_property $worst endpoint]]"
+  set slack [sta::time_sta_ui [sta::worst_slack_cmd $delay]]
+  set violators [sta::endpoint_violation_count $delay]
+  puts [format "result %s %s %s slack %.3f violators %d" $check $mode $::env(CORNER) $slack $violators]
+}

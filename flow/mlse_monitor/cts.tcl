@@ -1,0 +1,492 @@
+set_thread_count $::env(THREADS)
+set result_dir $::env(RESULT_DIR)
+set report_dir $::env(REPORT_DIR)
+
+read_db $result_dir/3_place.odb
+source $::env(FLOW_DIR)/mlse_monitor/corners.tcl
+read_constraints $::env(TOP_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+# The clock is routed on M4 to M7, so its wires are estimated with M5 rather
+# than the platform's 51 ohm/um.
+set_wire_rc -clock -layer M5
+
+# Once the tree is balanced, the core reset leaves the synchronizer about as
+# late as the partitions' registers are clocked, so its path to the far
+# column must fit the partition's 400 ps input budget. The partitions get a
+# copy of the gates between the synchronizer and their reset pins, without
+# the buffers of the top's reset tree, and the synchronizer's output stage
+# moves with the copy to the middle channel, halfway between the west and
+# east partition pins. The top's own registers have a whole period for their
+# reset.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set lane_insts [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "mlse_lane" ? $inst : [continue]}
+}]
+set reset_pins [lmap inst $lane_insts {$inst findITerm rst_n}]
+
+estimate_parasitics -placement
+set reset_path [lindex [find_timing_paths -from [all_registers -clock clk] -through [get_pins u_lane7/rst_n] \
+  -path_delay max] 0]
+set path_pins {}
+foreach point [get_property $reset_path points] {
+  lappend path_pins [sta::sta_to_db_pin [get_property $point pin]]
+}
+set reset_flop [[lindex $path_pins 0] getInst]
+
+proc unbuffered {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set middle_x [expr {round([tcl::mathfunc::min {*}[lmap pin $reset_pins {lindex [$pin getAvgXY] 1}]] / 2.0 + \
+  [tcl::mathfunc::max {*}[lmap pin $reset_pins {lindex [$pin getAvgXY] 1}]] / 2.0)}]
+set south_top [tcl::mathfunc::min {*}[lmap inst $lane_insts {[$inst getBBox] yMax}]]
+set north_bottom [tcl::mathfunc::max {*}[lmap inst $lane_insts {[$inst getBBox] yMin}]]
+set middle_y [expr {($south_top + $north_bottom) / 2}]
+$reset_flop setLocation $middle_x $middle_y
+$reset_flop setPlacementStatus PLACED
+
+set previous [[lindex $path_pins 0] getNet]
+set copies {}
+foreach pin [lrange $path_pins 1 end] {
+  set inst [$pin getInst]
+  set master [$inst getMaster]
+  if {![$pin isInputSignal] || [string match BUF* [$master getName]] || [$master getName] eq "mlse_lane"} continue
+  set copy [odb::dbInst_create $block $master lane_reset_[llength $copies]]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set input [$copy findITerm [[$iterm getMTerm] getName]]
+    if {[$iterm getMTerm] eq [$pin getMTerm]} {
+      $input connect [unbuffered $previous]
+    } else {
+      $input connect [unbuffered [$iterm getNet]]
+    }
+  }
+  set previous [odb::dbNet_create $block lane_reset_n_[llength $copies]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect $previous
+    }
+  }
+  $copy setLocation $middle_x $middle_y
+  $copy setPlacementStatus PLACED
+  lappend copies $copy
+}
+foreach pin $reset_pins {
+  $pin disconnect
+  $pin connect $previous
+}
+puts "cts: the partitions' reset runs from [$reset_flop getName] through [lmap copy $copies {[$copy getMaster] getName}]"
+
+# Each lane_ready port is the partition's smp_ready gated by the core reset.
+# Placement put the gate in the band, so the path crossed the die twice. The
+# gate moves beside the partition's pin and drives the port's buffer
+# directly.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+foreach lane $lane_insts {
+  set ready_pin [$lane findITerm smp_ready]
+  regexp {(\d+)$} [$lane getName] -> index
+  set port_net [[$block findBTerm "lane_ready\[$index\]"] getNet]
+  set port_buffer [net_driver $port_net]
+  set gate [net_driver [unbuffered [[$port_buffer findITerm A] getNet]]]
+  if {$gate eq "" || [[$gate getMaster] getType] ne "CORE"} {
+    error "cts: no gate between [$lane getName]/smp_ready and lane_ready\[$index\]"
+  }
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] && [unbuffered [$iterm getNet]] eq [$ready_pin getNet]} {
+      $iterm disconnect
+      $iterm connect [$ready_pin getNet]
+    }
+    if {[$iterm isOutputSignal]} {
+      set gate_net [$iterm getNet]
+    }
+  }
+  set buffer_input [$port_buffer findITerm A]
+  $buffer_input disconnect
+  $buffer_input connect $gate_net
+  lassign [$ready_pin getAvgXY] -> pin_x pin_y
+  $gate setLocation $pin_x $pin_y
+  $gate setPlacementStatus PLACED
+}
+
+# buffers that only fed the partitions
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+    }
+  }
+}
+detailed_placement
+global_connect
+
+# The partitions come off the clock net while the registers' tree is built.
+# Taken as sinks with their insertion delay, they were clustered with the
+# clock gates into one tree across the die, which put the top's registers
+# 930 ps after the clock pin.
+set clock_net [$block findNet clk]
+set lane_clock_pins [lmap inst $lane_insts {$inst findITerm clk}]
+foreach pin $lane_clock_pins {
+  $pin disconnect
+}
+
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load -no_insertion_delay
+
+# The partitions get a tree of their own from a buffer beside the clock
+# port. Each column of two partitions has a driver there and a leaf halfway
+# between its two clock pins, and each leaf is then delayed to the latest.
+proc port_location {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - 3 * $::dbu}]]
+}
+
+set strong_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set lane_root [odb::dbInst_create $block $strong_master lane_clock_root]
+set lane_clock [odb::dbNet_create $block lane_clk]
+$lane_clock setSigType CLOCK
+[$lane_root findITerm A] connect $clock_net
+[$lane_root findITerm Y] connect $lane_clock
+$lane_root setLocation {*}[port_location clk]
+$lane_root setPlacementStatus PLACED
+
+set columns {}
+foreach pin $lane_clock_pins {
+  lassign [$pin getAvgXY] -> pin_x pin_y
+  dict lappend columns $pin_x $pin
+}
+set lane_leaves {}
+set column 0
+foreach pin_x [lsort -integer [dict keys $columns]] {
+  set pins [dict get $columns $pin_x]
+  set lane_box [[[lindex $pins 0] getInst] getBBox]
+  set outside [expr {($pin_x < ([$lane_box xMin] + [$lane_box xMax]) / 2 ? -3 : 2) * $dbu}]
+  set ys [lmap pin $pins {lindex [$pin getAvgXY] 2}]
+  set leaf_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+
+  set driver [odb::dbInst_create $block $strong_master lane_clock_column_$column]
+  set column_net [odb::dbNet_create $block lane_clk_column_$column]
+  $column_net setSigType CLOCK
+  [$driver findITerm A] connect $lane_clock
+  [$driver findITerm Y] connect $column_net
+  $driver setLocation {*}[port_location clk]
+  $driver setPlacementStatus PLACED
+
+  set leaf [odb::dbInst_create $block $strong_master lane_clock_leaf_$column]
+  set leaf_net [odb::dbNet_create $block lane_clk_leaf_$column]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm A] connect $column_net
+  [$leaf findITerm Y] connect $leaf_net
+  foreach pin $pins {
+    $pin connect $leaf_net
+  }
+  $leaf setLocation [expr {$pin_x + $outside}] $leaf_y
+  $leaf setPlacementStatus PLACED
+  lappend lane_leaves $leaf
+  incr column
+}
+detailed_placement
+repair_clock_nets -max_wire_length 120
+
+# The repeaters that repair puts on the long wires are sized up to the root
+# buffer, because the partitions' latency sets the latency of the whole tree.
+set pending [list $lane_clock]
+set repeaters 0
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || $inst in $lane_leaves || [[$inst getMaster] getType] ne "CORE"} continue
+    $inst swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    incr repeaters
+    lappend pending [[$inst findITerm Y] getNet]
+  }
+}
+puts "cts: $repeaters repeaters on the partitions' clock"
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+write_db $result_dir/4_1_tree.odb
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# registers of the top with a clock arrival
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne "mlse_lane" && abs($arrival) < 1e6} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins property} {
+  return [mean [lmap pin $pins {get_property $pin $property}]]
+}
+
+# clock tree latency inside the partition, from its timing view
+proc view_latency {process} {
+  set file [open $::env(VIEW_DIR)/mlse_lane_$process.lib]
+  set text [read $file]
+  close $file
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
+    error "no clock tree latency in mlse_lane_$process.lib"
+  }
+  return $value
+}
+
+proc clock_summary {title} {
+  set core_pins [register_clock_pins clk]
+  set axi_pins [register_clock_pins axi_clk]
+  set lines [list $title]
+  foreach corner {slow fast} property {arrival_max_rise arrival_min_rise} process {SS FF} {
+    set core_arrivals [lmap pin $core_pins {get_property $pin $property}]
+    set core [mean $core_arrivals]
+    set axi [mean_arrival $axi_pins $property]
+    set internal [view_latency $process]
+    lappend lines [format "%s: core registers %.1f ps (%d), AXI registers %.1f ps (%d), AXI minus core %.1f ps" \
+      $corner $core [llength $core_pins] $axi [llength $axi_pins] [expr {$axi - $core}]]
+    lappend lines [format "%s: core registers from %.1f to %.1f ps" $corner \
+      [tcl::mathfunc::min {*}$core_arrivals] [tcl::mathfunc::max {*}$core_arrivals]]
+    set lanes [lmap cell [get_cells -filter "ref_name == mlse_lane" *] {get_full_name $cell}]
+    foreach lane [lsort -dictionary $lanes] {
+      set pin_arrival [get_property [get_pins $lane/clk] $property]
+      lappend lines [format "%s: %s clock pin %.1f ps, its registers %.1f ps with the view's %.1f ps, minus core %.1f ps" \
+        $corner $lane $pin_arrival [expr {$pin_arrival + $internal}] $internal [expr {$pin_arrival + $internal - $core}]]
+    }
+  }
+  return [join $lines "\n"]
+}
+
+set file [open $report_dir/cts_balance.txt w]
+puts $file [clock_summary "after the builder"]
+
+# Trees are balanced by chains of buffers in front of the earlier branch,
+# each buffer about 26 ps at the slow corner.
+proc delay_loads {loads count prefix location} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set net [[lindex $loads 0] getNet]
+  lassign $location x y
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $master ${prefix}_delay_$::delay_index]
+    set delayed [odb::dbNet_create $block ${prefix}_delayed_$::delay_index]
+    $delayed setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    $buffer setLocation $x [expr {$y - $index * $::dbu}]
+    $buffer setPlacementStatus PLACED
+    set net $delayed
+    incr ::delay_index
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+}
+
+proc core_mean {} {
+  return [mean_arrival [register_clock_pins clk] arrival_max_rise]
+}
+
+proc root_loads {net except} {
+  return [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] && [$iterm getInst] ne $except ? $iterm : [continue]}
+  }]
+}
+
+set buffer_delay 26.0
+set delay_index 0
+
+set leaf_arrivals [lmap leaf $lane_leaves {
+  get_property [get_pins [$leaf getName]/A] arrival_max_rise
+}]
+set latest [tcl::mathfunc::max {*}$leaf_arrivals]
+foreach leaf $lane_leaves arrival $leaf_arrivals {
+  set count [expr {int(($latest - $arrival) / $buffer_delay + 0.5)}]
+  if {$count} {
+    delay_loads [list [$leaf findITerm A]] $count [$leaf getName] [$leaf getLocation]
+  }
+}
+estimate_parasitics -placement
+
+# Registers behind a clock gate are clocked about 120 ps after the ungated
+# ones, which the builder treats as plain sinks beside the gates. Each
+# ungated leaf is delayed to the mean of the gated registers of its clock.
+proc behind_gate {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![string match BUF* $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+foreach clock {clk axi_clk} {
+  set gated {}
+  set leaves {}
+  foreach pin [register_clock_pins $clock] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {[behind_gate $net]} {
+      lappend gated [get_property $pin arrival_max_rise]
+    } else {
+      dict lappend leaves $net [list $iterm [get_property $pin arrival_max_rise]]
+    }
+  }
+  set target [mean $gated]
+  set count_total 0
+  dict for {net sinks} $leaves {
+    set count [expr {int(($target - [mean [lmap sink $sinks {lindex $sink 1}]]) / $buffer_delay + 0.5)}]
+    if {$count > 0} {
+      set loads [lmap sink $sinks {lindex $sink 0}]
+      delay_loads $loads $count [$net getName] [[[lindex $loads 0] getInst] getLocation]
+      incr count_total $count
+    }
+  }
+  puts $file [format "%s: %d ungated leaves delayed to %.1f ps by %d buffers" $clock [dict size $leaves] $target $count_total]
+}
+estimate_parasitics -placement
+puts $file [clock_summary "after the ungated leaves"]
+
+# The partitions are balanced at the slow corner, where the paths into them
+# from the top's registers are longest. Their latency is mostly wire, so at
+# the fast corner they come out later than the top's registers, which costs
+# hold buffers on their inputs only.
+proc lane_offset {} {
+  set arrivals [lmap cell [get_cells -filter "ref_name == mlse_lane" *] {
+    get_property [get_pins [get_full_name $cell]/clk] arrival_max_rise
+  }]
+  return [expr {[mean $arrivals] + [view_latency SS] - [mean_arrival [register_clock_pins clk] arrival_max_rise]}]
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  set gap [lane_offset]
+  set count [expr {int(abs($gap) / $buffer_delay + 0.5)}]
+  if {!$count} break
+  if {$gap < 0} {
+    delay_loads [list [$lane_root findITerm A]] $count lane_clock [port_location clk]
+  } else {
+    delay_loads [root_loads $clock_net $lane_root] $count core_clock [port_location clk]
+  }
+  puts $file [format "round %d: partitions minus core %.1f ps, %d buffers" $round $gap $count]
+  estimate_parasitics -placement
+}
+
+set axi_net [[$block findBTerm s_axi_aclk] getNet]
+for {set round 0} {$round < 3} {incr round} {
+  set gap [expr {[mean_arrival [register_clock_pins axi_clk] arrival_max_rise] - [core_mean]}]
+  set count [expr {int(abs($gap) / $buffer_delay + 0.5)}]
+  if {!$count} break
+  if {$gap < 0} {
+    delay_loads [root_loads $axi_net NULL] $count axi_clock [port_location s_axi_aclk]
+  } else {
+    delay_loads [root_loads $clock_net NULL] $count core_clock [port_location clk]
+  }
+  puts $file [format "round %d: AXI minus core %.1f ps, %d buffers" $round $gap $count]
+  estimate_parasitics -placement
+}
+puts $file [clock_summary "after the root delays"]
+close $file
+detailed_placement
+
+# Port budgets follow the tree.
+set ::clock_tree_built 1
+read_constraints $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set tree_report $report_dir/cts_tree.txt
+tee -quiet -file $tree_report {report_clock_skew -setup -scenes slow}
+tee -quiet -append -file $tree_report {report_clock_skew -hold -scenes fast}
+tee -quiet -append -file $tree_report {report_clock_latency}
+
+set before_report $report_dir/cts_before_repair.txt
+tee -quiet -file $before_report {report_worst_slack -max}
+tee -quiet -append -file $before_report {report_worst_slack -min}
+tee -quiet -append -file $before_report {report_tns -max}
+tee -quiet -append -file $before_report {report_tns -min}
+tee -quiet -append -file $before_report \
+  {report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -format end}
+tee -quiet -append -file $before_report {report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 -format end}
+tee -quiet -append -file $before_report \
+  {report_checks -path_delay max -scenes slow -to u_lane7/rst_n -format full_clock_expanded -fields {fanout cap slew} -digits 1}
+
+# repair after the tree
+# The partitions' pins have no slew limit in their view, so long wires into
+# them are buffered by length.
+repair_design -max_wire_length 150
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 5 -max_buffer_percent 60
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+write_db $result_dir/4_cts.odb
+
+estimate_parasitics -placement
+set timing_report $report_dir/cts_timing.txt
+tee -quiet -file $timing_report {report_worst_slack -max}
+tee -quiet -append -file $timing_report {report_tns -max}
+tee -quiet -append -file $timing_report {report_worst_slack -min}
+tee -quiet -append -file $timing_report {report_tns -min}
+tee -quiet -append -file $timing_report \
+  {report_checks -path_delay max -scenes slow -group_path_count 3 -format full -fields {fanout cap slew} -digits 1}
+tee -quiet -append -file $timing_report {report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1}
+tee -quiet -append -file $timing_report \
+  {report_checks -path_delay max -scenes slow -to u_lane7/rst_n -format full_clock_expanded -fields {fanout cap slew} -digits 1}
+tee -quiet -file $report_dir/cts_design.txt {report_design_area}
+tee -quiet -append -file $report_dir/cts_design.txt {report_cell_usage}
+tee -quiet -append -file $report_dir/cts_design.txt {report_check_types -max_slew -max_capacitance -max_fanout -violators}

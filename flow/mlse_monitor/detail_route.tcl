@@ -1,0 +1,23 @@
+set_thread_count $::env(THREADS)
+set result_dir $::env(RESULT_DIR)
+set report_dir $::env(REPORT_DIR)
+
+read_db $result_dir/5_1_grt.odb
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $report_dir/route_drc.rpt -save_guide_updates -verbose 1
+check_antennas
+
+global_connect
+write_db $result_dir/5_route.odb
+
+# a marker left by the router stops the flow here
+set markers 0
+if {[file exists $report_dir/route_drc.rpt]} {
+  set file [open $report_dir/route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+}
+puts "router markers: $markers"
+if {$markers} {
+  error "$markers router markers left, see $report_dir/route_drc.rpt"
+}

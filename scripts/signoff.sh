@@ -1,0 +1,43 @@
+#!/bin/bash
+# Both levels from the checkout to GDS, sign-off of each, and the project's
+# own checks of the targets that sign-off does not measure. Every step runs,
+# and the last line counts them.
+set -u
+cd "$(dirname "$0")/.."
+threads=${THREADS:-8}
+logs=build/release
+mkdir -p "$logs"
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$logs/$name.log" 2>&1; then
+    echo "$name: pass ($((SECONDS - start)) s)"
+    passed=$((passed + 1))
+  else
+    echo "$name: FAIL ($((SECONDS - start)) s)"
+    failed=$((failed + 1))
+  fi
+  grep -h '^SIGNOFF\|^check_[a-z_]*:\|^tests:\|passed, [0-9]* failed$' "$logs/$name.log" | tail -n 1
+}
+
+# The partition's run must end before the top's, whose levels check reads it.
+step lane_signoff make lane-signoff THREADS=$threads
+step top_signoff make top-signoff THREADS=$threads
+
+# targets that sign-off does not measure
+step lane_floorplan make lane-check-floorplan THREADS=$threads
+step top_floorplan make top-check-floorplan TOP_CHECK_DB=build/mlse_monitor/6_final.odb THREADS=$threads
+step lane_cells scripts/check_cells.py --planned 26000 build/mlse_lane/6_final.v
+step top_cells scripts/check_cells.py --planned 14000 build/mlse_monitor/6_final.v
+step withdrawn make check-withdrawn
+step lane_scan tests/scan_shift.sh lane
+step top_scan tests/scan_shift.sh top
+step project_tests tests/run_project_tests.sh tests/flat_timing.sh tests/model_check.py \
+  tests/model_x_collision.sh tests/lane_engines.sh tests/lane_latency.sh tests/top_four_state.sh
+
+echo "signoff: $passed passed, $failed failed"
+[ $failed -eq 0 ]
