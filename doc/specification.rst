@@ -303,8 +303,20 @@ clocks carry a 10 ns scan clock in shift mode.
 Each partition builds its own tree from its west clock pin. The macros' hold
 time of 50 ps exceeds a scan flop's clock-to-output at the fast corner, so the
 macros' clock pins are to be clocked about 30 ps before the registers, which
-costs nothing on the read path. The top balances its own registers against
-the partitions' clock pin latency taken from their timing views.
+costs nothing on the read path. Each macro clock pin has a buffer of its own,
+fed from the register tree at the level that makes it early. In the routed
+lane the macros are up to 99 ps early at SS and up to 40 ps at FF, and the
+post-route repair pads the inputs of those that came out less early.
+
+The top balances its own registers against the partitions' clock pin
+latency taken from their timing views (about 307 ps at SS inside the
+partition). The partitions hang on a tree of their own from a buffer beside
+the clock port, with one branch a column, and both trees are levelled at SS
+against the mean arrival at the top's core registers. The AXI tree is
+levelled against the same mean, because every crossing between the domains
+is a timed path. The core reset leaves its synchronizer in the middle
+channel and reaches the partitions through its own copy of the bypass gate,
+so that it meets the partitions' 400 ps input budget.
 
 Timing is judged at the slow corner (SS, 0.63 V, 100 C) for setup and at the
 fast corner for hold, with 35 ps of setup and 8 ps of hold uncertainty, a 5%
@@ -321,10 +333,11 @@ The partition's own drop run is fed at the points where the top's vias land,
 on each M5 strap in the rows of the top's M8 straps of the same net (VDD at
 3.175 um plus multiples of 9.565 um from the partition's south edge, VSS at
 5.975 um), so that the drop along the straps is counted. On the floorplan grid
-it gives 2.90 mV on VDD and 2.36 mV on VSS at 0.70 V, 0.41% of the supply. Sign-off's run on the routed lane (run S1) measures
-80.5 mW on the workload, 59.6 mW of it in the macros, whose abstract view
-gives more internal power than the 3 mW estimate, and a drop of 0.83%. Both
-figures rest on the macro's typical-only view and are estimates.
+it gives 2.90 mV on VDD and 2.36 mV on VSS at 0.70 V, 0.41% of the supply.
+Sign-off's run on the routed lane (run S3) measures 80.6 mW on the workload,
+most of it in the macros, whose abstract view gives more internal power than
+the 3 mW estimate, and a drop of 0.82%. Both figures rest on the macro's
+typical-only view and are estimates.
 
 Test
 ----

@@ -161,7 +161,7 @@ area over the core.
      - not routed
      - not written
    * - E4
-     - RTL 91c109d, this commit's stages
+     - RTL 91c109d, stages 24a2641
      - ``mlse_lane``
      - post-route repair on R5 with buffer sizing, routed again in full
      - not timed in the flow
@@ -190,6 +190,57 @@ area over the core.
      - not routed
      - not routed
      - 150,867 with the partitions, 71%
+   * - C5 (top)
+     - RTL 91c109d, stages 24a2641, lane views of S1
+     - ``mlse_monitor``
+     - clock trees and repair
+     - -122.1
+     - -443.4
+     - -0.5
+     - not routed
+     - not routed
+     - 152,088 with the partitions, 71%
+   * - G1
+     - RTL 91c109d, stages 24a2641 without detours, lane views of S1
+     - ``mlse_monitor``
+     - global route of C5 (top), stopped at extra iteration 15
+     - not timed
+     - not timed
+     - not timed
+     - 28,407 (12,590 gcells)
+     - not routed
+     - as C5 (top)
+   * - G3
+     - RTL 91c109d, stages 24a2641, lane views of S1
+     - ``mlse_monitor``
+     - global route with 676 detours, stopped at extra iteration 12
+     - not timed
+     - not timed
+     - not timed
+     - not reported
+     - not routed
+     - as C5 (top)
+   * - T2
+     - RTL 91c109d, stages 24a2641, lane views of S3
+     - ``mlse_monitor``
+     - placement with the strip east of the keep-out left without rows,
+       stopped in legalization
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not written
+   * - T3
+     - RTL 91c109d, T2 with a blockage over the strip
+     - ``mlse_monitor``
+     - placement, stopped in legalization
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not written
 
 Synthesis cell counts against the requirements' estimates: the lane 47,148
 against 26,000 (commit 9550848), the top's own logic 17,771 against 14,000
@@ -197,5 +248,6 @@ against 26,000 (commit 9550848), the top's own logic 17,771 against 14,000
 
 Records: ``lane_floorplan_drop.rst`` (the drop run and the rows beside the
 macros), ``lane_place.rst`` (L1 and L2), ``lane_clock_tree.rst`` (C1 to C4), ``lane_route.rst`` (R1 to R4),
-``lane_signoff.rst`` (S1), ``lane_second_pass.rst`` (L3 to S3), ``top_floorplan_place.rst`` (T1). R3's slack is the flow's own, with ``scan_en``
+``lane_signoff.rst`` (S1), ``lane_second_pass.rst`` (L3 to S3), ``top_floorplan_place.rst`` (T1),
+``top_clock_tree.rst`` (C1 to C5 of the top), ``top_route.rst`` (G1 to G3, T2 and T3). R3's slack is the flow's own, with ``scan_en``
 free and in-session extraction, and reads hold 35 ps worse than sign-off's.

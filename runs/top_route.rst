@@ -62,6 +62,28 @@ Neither was tried, so the top has no routed database yet. Detailed routing, the 
 hand-off views and the sign-off run were not reached, and their scripts
 have not run.
 
+Two further placements were tried on the partition views of run S3 and are
+not part of the flow. T2 left the strip without rows and placed the band at
+a density of 0.45 instead of 0.6. T3 also put a placement blockage over the
+strip, so that global placement kept out of it. In both, legalization had
+not ended after 15 minutes, and both were stopped. After global placement
+and repair, T3 had 2,156 cells inside the keep-out and 640 in the strip,
+nearly all of them repair buffers on straight lines from the band to
+columns 1 to 3. With no rows within 15 um east of the keep-out, the
+legalizer searched far for each of them.
+
+The strip is also where the partitions of column 1 have their pins: 80 of
+lane 2's 234 signal pins and 144 of lane 3's lie within the keep-out's
+height and face the 15 um strip. The next pass needs both of these:
+
+- repair during placement that is aware of the keep-out, with each net that
+  crosses it detoured at a corner before buffers are inserted, as the route
+  stage now does after the tree;
+- more room east of the keep-out, either from narrower channels between
+  columns 1 to 3 (5 um instead of 10 um widens the strip to 25 um) or from a
+  pin plan of the partition that puts the pins of columns 1 to 3 on their
+  north and south edges.
+
 .. list-table::
    :header-rows: 1
 
@@ -82,3 +104,12 @@ have not run.
      - not reported
      - stopped at extra iteration 9, and at 12 (11 minutes) when repeated
        from a clean rebuild of placement and tree
+   * - T2
+     - strip without rows, band density 0.45
+     - not routed
+     - legalization stopped after 15 minutes
+   * - T3
+     - as T2, with a placement blockage over the strip
+     - not routed
+     - 2,156 cells in the keep-out and 640 in the strip after repair;
+       legalization stopped after 12 minutes

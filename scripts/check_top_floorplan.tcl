@@ -33,10 +33,32 @@ if {abs($ratio - 3.0) > 0.01} {
   pass [format "outline %.2f x %.2f um (%.0f um2), %.3f:1" $width $height [expr {$width * $height}] $ratio]
 }
 
-# keep-out: a square of 5% of the outline on the long axis, a third of the way from the west edge
-set keepouts [$block getBlockages]
+# keep-out: a square of 5% of the outline on the long axis, a third of the
+# way from the west edge, the one placement blockage under obstructions on
+# M1 to M7
+proc blocked_layers {box} {
+  set layers {}
+  foreach obstruction [$::block getObstructions] {
+    set area [$obstruction getBBox]
+    if {[$area xMin] <= [$box xMin] && [$area yMin] <= [$box yMin] &&
+        [$area xMax] >= [$box xMax] && [$area yMax] >= [$box yMax]} {
+      lappend layers [[$area getTechLayer] getName]
+    }
+  }
+  return $layers
+}
+set keepouts {}
+set others 0
+foreach blockage [$block getBlockages] {
+  set layers [blocked_layers [$blockage getBBox]]
+  if {[llength $layers]} {
+    lappend keepouts $blockage
+  } else {
+    incr others
+  }
+}
 if {[llength $keepouts] != 1} {
-  fail "[llength $keepouts] placement blockages, expected the keep-out alone"
+  fail "[llength $keepouts] placement blockages under routing obstructions, expected the keep-out alone"
 } else {
   set box [[lindex $keepouts 0] getBBox]
   set side_x [expr {([$box xMax] - [$box xMin]) / double($dbu)}]
@@ -52,18 +74,11 @@ if {[llength $keepouts] != 1} {
     fail [format "keep-out centred at (%.2f, %.2f) um, not at (%.2f, %.2f)" $center_x $center_y \
       [expr {$width / 3}] [expr {$height / 2}]]
   } else {
-    pass [format "keep-out %.2f um square, %.2f%% of the outline, centred at (%.2f, %.2f) um" \
-      $side_x $share $center_x $center_y]
-  }
-  set blocked {}
-  foreach obstruction [$block getObstructions] {
-    set area [$obstruction getBBox]
-    if {[$area xMin] <= [$box xMin] && [$area yMin] <= [$box yMin] &&
-        [$area xMax] >= [$box xMax] && [$area yMax] >= [$box yMax]} {
-      lappend blocked [[$area getTechLayer] getName]
-    }
+    pass [format "keep-out %.2f um square, %.2f%% of the outline, centred at (%.2f, %.2f) um, %d other placement blockages" \
+      $side_x $share $center_x $center_y $others]
   }
   set open_layers {}
+  set blocked [blocked_layers $box]
   foreach layer {M1 M2 M3 M4 M5 M6 M7} {
     if {$layer ni $blocked} {
       lappend open_layers $layer

@@ -98,11 +98,7 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 # standard cell rows
 cut_rows -halo_width_x 1.08 -halo_width_y 1.08
 
-# cut_rows only clears macros, so the rows across the keep-out are split here.
-# The strip between the keep-out and column 1 gets no rows. Every net from
-# the band to columns 1 to 3 passes it or goes round the keep-out, and the
-# placer had packed 6,500 cells into it, which left global routing in
-# overflow there and inside the keep-out.
+# cut_rows only clears macros, so the rows across the keep-out are split here
 set halo [um 1.08]
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -113,9 +109,14 @@ foreach row [$block getRows] {
   set name [$row getName]
   set orient [$row getOrient]
   set west_sites [expr {([lindex $keepout 0] - $halo - [$box xMin]) / $site_width}]
+  set east_sites [expr {([$box xMax] - [lindex $keepout 2] - $halo) / $site_width}]
+  set east_x [expr {[$box xMax] - $east_sites * $site_width}]
   odb::dbRow_destroy $row
   if {$west_sites > 0} {
     odb::dbRow_create $block ${name}_west $site [$box xMin] [$box yMin] $orient HORIZONTAL $west_sites $site_width
+  }
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $east_x [$box yMin] $orient HORIZONTAL $east_sites $site_width
   }
 }
 

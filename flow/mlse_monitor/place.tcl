@@ -56,10 +56,7 @@ foreach inst $logic {
 }
 puts "band region holds [llength $logic] cells"
 
-# The band holds about 15% cells, and its wires carry the traffic of six
-# partitions round the keep-out, so cells are spread more thinly than the
-# default packing.
-global_placement -timing_driven -density 0.45
+global_placement -timing_driven -density 0.6
 
 source $::env(FLOW_DIR)/mlse_monitor/scan_chains.tcl
 

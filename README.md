@@ -13,69 +13,82 @@ macros.
 ![Routed lane partition, eight macros along the north edge](runs/mlse_lane/final_layout_small.png)
 
 The design is **not signed off**. The lane partition is routed, streamed to
-GDS and has had one full sign-off run, which fails on hold at the fast corner
-and on one DRC rule (both listed in `signoff/pending`). The top level is
-placed; its clock trees, routing, GDS and sign-off are not run yet.
+GDS and has its hand-off views; its full sign-off run S3 passes every check
+but the mutant bar, which stays open because the sign-off command's bounded
+proof leaves five survivors undecided (listed in `signoff/pending`). The top
+level is placed and has its clock trees, but its global routing does not
+converge around the keep-out, so it has no routed database, GDS or sign-off
+run yet.
 
 ## Targets and results
 
 Each figure names the run that gave it; the runs are listed in
-[runs/runs.rst](runs/runs.rst) with their commits. S1 is the lane's full
-sign-off run (commit a89a35f), T1 the top's placement (commit 68258b4), L2
-the lane's placement (commit 9550848), and "bench" the sign-off command's
+[runs/runs.rst](runs/runs.rst) with their commits. S3 is the lane's full
+sign-off run (stages of commit 24a2641), L3 the lane's placement in the same
+pass, "top C5" the top's clock tree run against the lane's views of S1, T1 the
+top's first placement (commit 68258b4), and "bench" the sign-off command's
 bench check of both levels in CI.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | lane +105.9 ps after routing; top +4.6 ps at placement, ideal clocks | S1, T1 |
-| Hold at FF | met | lane -13.6 ps on 40 macro inputs (open); top not measured | S1 |
-| Uncertainty | 35 ps setup, 8 ps hold | in every SDC; sign-off's sdc check passes | S1, CI |
+| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | lane +43.0 ps after routing; top -122.1 ps after its clock tree, on placement parasitics (open) | S3, top C5 |
+| Hold at FF | met | lane +7.5 ps (worst of all corners); top -0.5 ps after its clock tree (open) | S3, top C5 |
+| Uncertainty | 35 ps setup, 8 ps hold | in every SDC; sign-off's sdc check passes | S3, CI |
 | Lane port delays | 440 ps | in the top's SDC; early sign-off passes | CI |
 | AXI and `irq` delays | 1.25 ns against the AXI clock | in the top's SDC; early sign-off passes | CI |
-| Modes | functional and scan shift | both timed at the lane; top at placement | S1, T1 |
-| SLVT share | at most 32% | lane 18.3%, top 9.8% of placed instances | L2, T1 |
-| Starting utilization, partition | 50% | 50.0% | L2 |
-| Channels between partitions | at most 10 um | 9.99 um between rows, 9.98 um between columns | T1 |
-| Keep-out | about 5% of the outline | 103.73 um square, 5.00% | T1 |
-| Static drop, partition | 1% (its share of 3%) | 0.83% | S1 |
-| Static drop, top | 2% (its share of 3%) | 1.31% on the floorplan grid, planned power (estimate) | T1 |
+| Modes | functional and scan shift | both signed off at the lane; top timed after its clock tree | S3, top C5 |
+| SLVT share | at most 32% | lane 18.3% of placed instances, top 9.8% | L3, T1 |
+| Starting utilization, partition | 50% | 50.0% | L3 |
+| Channels between partitions | at most 10 um | 9.99 um between rows, 9.98 um between columns | `make top-check-floorplan` |
+| Keep-out | about 5% of the outline | 103.73 um square, 5.00% | `make top-check-floorplan` |
+| Static drop, partition | 1% (its share of 3%) | 0.82% | S3 |
+| Static drop, top | 2% (its share of 3%) | 0.85% on the floorplan grid with the bump model, planned power (estimate) | top drop stage, 24a2641 |
 | Updates a lane a cycle | 4 | 4.0 at both levels | bench |
 | Dropped updates | 0 | 0 | bench |
 | Update latency after the survivor exit | at most 6 cycles | 4 | `tests/lane_latency.sh` |
 | Withdrawn macro in any netlist | none | none | `make check-withdrawn` |
-| Scan shift through every chain | every chain flushes | lane 8 of 8 (placed and final), top 36 of 36 (placed, with the lane's final netlist) | `tests/scan_shift.sh` at 708cde1 |
+| Scan shift through every chain | every chain flushes | lane 8 of 8 on the final netlist of S3; top 36 of 36 on its clock tree netlist | `tests/scan_shift.sh` |
 | Flat timing across the hierarchy | met | not run: the top has no final netlist | open |
-| DRC, LVS of the lane | clean | 4 markers of M5.AUX.3 (open); LVS passes | S1 |
-| Lane size | about 26,000 cells | 47,148 synthesized; planned size corrected to 48,000 | L2 |
+| DRC, LVS of the lane | clean | clean, no marker beyond a stock block's | S3 |
+| Lane size | about 26,000 cells | 47,148 synthesized; planned size corrected to 48,000 | L3 |
 | Top size | about 14,000 cells | 17,771 synthesized | T1 |
-| Outline | 3:1 | 803.58 x 267.86 um | T1 |
+| Outline | 3:1 | 803.58 x 267.86 um, 215,247 um2 | `make top-check-floorplan` |
 
 Macro timing and power rest on the macro's typical-only abstract view, so
-those figures are estimates.
+those figures are estimates. The lane's sign-off power is 80.6 mW on the
+workload (S3), against the 34 mW planned.
 
 ## Status
+
+The RTL is frozen as of commit 91c109d; the specification's RTL freeze
+section gives the outline that the lane's 50% starting utilization sets,
+803.58 x 267.86 um (215,247 um2).
 
 Closed: the specification (`doc/specification.rst`), the interface
 (`doc/interface.rst`), the design review (`doc/design_review.rst`), the
 rebank note (`doc/rebank.rst`) and the integration notes
 (`doc/integration.rst`); the RTL of both levels; the reference model, the
 generated cases and both self-checking testbenches, whose coverage and
-mutants the sign-off command judges in CI; the lane's flow to GDS and its
-views; the top's flow through placement.
+mutants the sign-off command judges in CI; the lane's flow to GDS, its
+post-route repair stage, its views and its sign-off (open only on the
+command's own row); the top's flow through its clock trees; the top's
+floorplan check in CI.
 
 Open:
 
-- the lane's hold at FF and its M5.AUX.3 markers, and its mutant bar, as
-  listed in `signoff/pending`;
-- the top's clock trees, routing, GDS, views and sign-off run, and the core
-  reset's budget to the far partitions;
-- flat timing across the hierarchy, which needs the top's final netlist and
-  parasitics, and the scan shift simulation of the top's final netlist;
+- the lane's mutant bar (25 of 30 caught, bar 26), a row of the command's
+  own in `signoff/pending`;
+- the top's global routing, which does not converge around the keep-out
+  (`runs/top_route.rst`), and everything after it: detailed routing, GDS,
+  hand-off views and the top's sign-off run;
+- the top's setup at SS after its clock tree (-122.1 ps, from
+  `u_lane7/rd_valid` to the readout engine across about 500 um);
+- flat timing across the hierarchy and the scan shift simulation of the
+  top's final netlist, which need the routed top;
 - the model check of a 1+0.9D target whose rounding gives two symbol pairs
   the same level (listed in `signoff/pending`);
-- a `make signoff` target that rebuilds both levels to GDS and runs the
-  sign-off command and the project's scripts;
-- RTL freeze, which has not been declared.
+- a full `make signoff` run: the target exists and runs both levels and the
+  project's checks, but stops at the top's routing.
 
 ## Building and testing
 
@@ -83,10 +96,12 @@ The test command is `make ci` (also run by `.ci/run`). It runs the sign-off
 command's function checks (lock, design, bench, coverage, mutants) on both
 levels, the lane's flow through placement with the floorplan, scan and
 withdrawn-macro checks, the early sign-off of both levels, and the project's
-own tests, and ends with a line that counts its steps. `make lane-place` and
-`make top-place` stop at placement; `make lane-final` and `make lane-views`
-build the lane's GDS and views, and `make lane-signoff` runs the lane's full
-sign-off.
+own tests, and ends with a line that counts its steps. `make` builds the hand-off views of both
+levels (GDS, LEF, Liberty, netlists, SPEF and SDC), `make lane-signoff` and
+`make top-signoff` run each level's full sign-off, and `make signoff` rebuilds
+both levels from the checkout, runs both sign-off runs and the project's
+own checks (`scripts/signoff.sh`). `make lane-place` and `make top-place` stop
+at placement.
 
 The project needs these tools on the path: the `signoff` command (the
 project's sign-off), Yosys with `read_slang`, OpenROAD with OpenSTA, Verilator,
