@@ -10,20 +10,7 @@ mkdir -p "$logs"
 passed=0
 failed=0
 
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  if "$@" > "$logs/$name.log" 2>&1; then
-    echo "$name: pass ($((SECONDS - start)) s)"
-    passed=$((passed + 1))
-  else
-    echo "$name: FAIL ($((SECONDS - start)) s)"
-    tail -n 30 "$logs/$name.log"
-    failed=$((failed + 1))
-  fi
-  grep -h '^SIGNOFF\|^tests:' "$logs/$name.log" | tail -n 1
-}
+source scripts/steps.sh
 
 # function checks run beside the flow
 signoff run signoff/mlse_lane.toml --only lock,design,bench,coverage,mutants \

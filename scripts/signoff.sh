@@ -10,19 +10,7 @@ mkdir -p "$logs"
 passed=0
 failed=0
 
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  if "$@" > "$logs/$name.log" 2>&1; then
-    echo "$name: pass ($((SECONDS - start)) s)"
-    passed=$((passed + 1))
-  else
-    echo "$name: FAIL ($((SECONDS - start)) s)"
-    failed=$((failed + 1))
-  fi
-  grep -h '^SIGNOFF\|^check_[a-z_]*:\|^tests:\|passed, [0-9]* failed$' "$logs/$name.log" | tail -n 1
-}
+source scripts/steps.sh
 
 # The partition's run must end before the top's, whose levels check reads it.
 step lane_signoff make lane-signoff THREADS=$threads
