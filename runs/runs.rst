@@ -241,6 +241,16 @@ area over the core.
      - not routed
      - not routed
      - not written
+   * - G4
+     - RTL 91c109d, stages dcd9f14 with 5 um channels between columns 1 to 3
+     - ``mlse_monitor``
+     - clock tree, then global route stopped at extra iteration 14
+     - -51.6 after the tree
+     - -107.8 after the tree
+     - -1.8 after the tree
+     - not reported
+     - not routed
+     - not recorded
 
 Synthesis cell counts against the requirements' estimates: the lane 47,148
 against 26,000 (commit 9550848), the top's own logic 17,771 against 14,000
@@ -249,5 +259,5 @@ against 26,000 (commit 9550848), the top's own logic 17,771 against 14,000
 Records: ``lane_floorplan_drop.rst`` (the drop run and the rows beside the
 macros), ``lane_place.rst`` (L1 and L2), ``lane_clock_tree.rst`` (C1 to C4), ``lane_route.rst`` (R1 to R4),
 ``lane_signoff.rst`` (S1), ``lane_second_pass.rst`` (L3 to S3), ``top_floorplan_place.rst`` (T1),
-``top_clock_tree.rst`` (C1 to C5 of the top), ``top_route.rst`` (G1 to G3, T2 and T3). R3's slack is the flow's own, with ``scan_en``
+``top_clock_tree.rst`` (C1 to C5 of the top), ``top_route.rst`` (G1 to G4, T2 and T3). R3's slack is the flow's own, with ``scan_en``
 free and in-session extraction, and reads hold 35 ps worse than sign-off's.

@@ -84,6 +84,13 @@ height and face the 15 um strip. The next pass needs both of these:
   pin plan of the partition that puts the pins of columns 1 to 3 on their
   north and south edges.
 
+A trial of the second of these (G4, not part of the flow) packed columns 1
+to 3 against each other with 5 um channels, which widened the strip to
+25 um. Setup after the tree improved from -122.1 ps to -51.6 ps at SS on
+placement parasitics, but placement still gathered the logic beside column
+1, 890 nets needed detours, and global routing was stopped at extra
+iteration 14 after 15 minutes, still slowing.
+
 .. list-table::
    :header-rows: 1
 
@@ -113,3 +120,7 @@ height and face the 15 um strip. The next pass needs both of these:
      - not routed
      - 2,156 cells in the keep-out and 640 in the strip after repair;
        legalization stopped after 12 minutes
+   * - G4
+     - 5 um channels between columns 1 to 3, strip 25 um, lane views of S3
+     - not reported
+     - 890 nets detoured; stopped at extra iteration 14 after 15 minutes

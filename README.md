@@ -79,8 +79,8 @@ Open:
 - the lane's mutant bar (25 of 30 caught, bar 26), a row of the command's
   own in `signoff/pending`;
 - the top's global routing, which does not converge around the keep-out
-  (`runs/top_route.rst`), and everything after it: detailed routing, GDS,
-  hand-off views and the top's sign-off run;
+  (`runs/top_route.rst`, runs G1 to G4), and everything after it: detailed
+  routing, GDS, hand-off views and the top's sign-off run;
 - the top's setup at SS after its clock tree (-122.1 ps, from
   `u_lane7/rd_valid` to the readout engine across about 500 um);
 - flat timing across the hierarchy and the scan shift simulation of the
