@@ -61,11 +61,16 @@ top-drop: top-floorplan
 	  -- env $(TOP_ENV) SIGNOFF_CONFIG=$(TOP_CONFIG) $(OPENROAD) flow/mlse_monitor/drop.tcl
 	@cat $(TOP_DIR)/reports/drop.rpt
 
+# The band holds about a tenth of its area in cells, so a low target density
+# spreads them away from the east edge that the six far partitions pull on.
+TOP_PLACE_ENV = SDC_FILE=constraints/mlse_monitor/flow.sdc PLACE_DENSITY=0.35
+
 .PHONY: top-place
 top-place: top-drop
-	@$(STAGE) 3_place $(TOP_DIR) flow/mlse_monitor/place.tcl flow/mlse_monitor/scan_chains.tcl $(TOP_DIR)/2_2_pdn.odb \
+	@$(STAGE) 3_place $(TOP_DIR) flow/mlse_monitor/place.tcl flow/mlse_monitor/scan_chains.tcl \
+	  flow/mlse_monitor/keepout.tcl flow/mlse_monitor/interface.tcl $(TOP_DIR)/2_2_pdn.odb "$(TOP_PLACE_ENV)" \
 	  $(TOP_VIEWS)/mlse_lane_SS.lib constraints/mlse_monitor/func.sdc constraints/mlse_monitor/flow.sdc \
-	  -- env $(TOP_ENV) SDC_FILE=constraints/mlse_monitor/flow.sdc $(OPENROAD) flow/mlse_monitor/place.tcl
+	  -- env $(TOP_ENV) $(TOP_PLACE_ENV) $(OPENROAD) flow/mlse_monitor/place.tcl
 	@for mode in func shift; do \
 	  $(STAGE) 3_timing_$$mode $(TOP_DIR) flow/mlse_monitor/place_timing.tcl $(TOP_DIR)/3_place.hash \
 	    constraints/mlse_monitor/$$mode.sdc \
@@ -92,10 +97,18 @@ top-cts: top-place
 
 .PHONY: top-route
 top-route: top-cts
-	@$(STAGE) 5_1_grt $(TOP_DIR) flow/mlse_monitor/route.tcl $(TOP_DIR)/4_cts.odb $(TOP_CORNER_VIEWS) \
+	@$(STAGE) 5_1_grt $(TOP_DIR) flow/mlse_monitor/route.tcl flow/mlse_monitor/keepout.tcl $(TOP_DIR)/4_cts.odb \
+	  $(TOP_CORNER_VIEWS) \
 	  -- env $(TOP_BACK_ENV) $(OPENROAD) flow/mlse_monitor/route.tcl
 	@$(STAGE) 5_2_route $(TOP_DIR) flow/mlse_monitor/detail_route.tcl $(TOP_DIR)/5_1_grt.odb \
 	  -- env $(TOP_BACK_ENV) $(OPENROAD) flow/mlse_monitor/detail_route.tcl
+
+# Post-route repair on the extracted layout, with a full reroute when it
+# changes a cell.
+.PHONY: top-eco
+top-eco: top-route
+	@$(STAGE) 5_3_eco $(TOP_DIR) flow/mlse_monitor/eco.tcl $(TOP_DIR)/5_2_route.hash \
+	  -- env $(TOP_BACK_ENV) $(OPENROAD) flow/mlse_monitor/eco.tcl
 
 TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_VIEWS)/mlse_lane.lef
@@ -104,9 +117,9 @@ TOP_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.g
 # The partition's GDS is merged as it stands. Its histogram macros have no
 # layout in the kit, so they stay empty cells.
 .PHONY: top-final
-top-final: top-route
+top-final: top-eco
 	@test -f $(TOP_VIEWS)/mlse_lane.gds || { echo "no routed lane views in $(LANE_VIEWS_DIR)"; exit 1; }
-	@$(STAGE) 6_final $(TOP_DIR) flow/mlse_monitor/final.tcl $(TOP_DIR)/5_route.odb \
+	@$(STAGE) 6_final $(TOP_DIR) flow/mlse_monitor/final.tcl $(TOP_DIR)/5_3_eco.hash \
 	  -- env $(TOP_BACK_ENV) $(OPENROAD) flow/mlse_monitor/final.tcl
 	@$(STAGE) 6_gds $(TOP_DIR) $(TOP_DIR)/6_final.def $(TOP_LEFS) $(TOP_GDS) \
 	  -- bash -c 'python3 $(FLOW_HOME)/util/generate_klayout_tech.py \

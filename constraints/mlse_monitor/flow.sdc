@@ -10,3 +10,7 @@ unset_case_analysis [get_ports test_mode]
 set_input_delay {*}$core -max 0 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_false_path -from [get_ports test_mode]
+
+# The partition's view sets no slew limit on its pins, so the long nets into
+# the far columns are held to the library's limit here.
+set_max_transition 320 [current_design]

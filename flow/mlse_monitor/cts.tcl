@@ -86,16 +86,20 @@ foreach pin [lrange $path_pins 1 end] {
   $copy setPlacementStatus PLACED
   lappend copies $copy
 }
+set top_reset [unbuffered [[lindex $reset_pins 0] getNet]]
+set lane_reset $previous
 foreach pin $reset_pins {
   $pin disconnect
-  $pin connect $previous
+  $pin connect $lane_reset
 }
 puts "cts: the partitions' reset runs from [$reset_flop getName] through [lmap copy $copies {[$copy getMaster] getName}]"
 
 # Each lane_ready port is the partition's smp_ready gated by the core reset.
 # Placement put the gate in the band, so the path crossed the die twice. The
 # gate moves beside the partition's pin and drives the port's buffer
-# directly.
+# directly. Its reset input is taken from the partitions' copy of the reset
+# in the middle channel, since the top's own reset tree starts in the band
+# and reached the far column 140 ps late.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -118,6 +122,11 @@ foreach lane $lane_insts {
     if {[$iterm isInputSignal] && [unbuffered [$iterm getNet]] eq [$ready_pin getNet]} {
       $iterm disconnect
       $iterm connect [$ready_pin getNet]
+    } elseif {[$iterm isInputSignal] && [unbuffered [$iterm getNet]] eq $top_reset} {
+      $iterm disconnect
+      $iterm connect $lane_reset
+    } elseif {[$iterm isInputSignal]} {
+      error "cts: [$gate getName] has an input that is neither smp_ready nor the core reset"
     }
     if {[$iterm isOutputSignal]} {
       set gate_net [$iterm getNet]
@@ -467,7 +476,7 @@ tee -quiet -append -file $before_report \
 # The partitions' pins have no slew limit in their view, so long wires into
 # them are buffered by length.
 repair_design -max_wire_length 150
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10 -skip_buffer_removal
 repair_timing -hold -hold_margin 5 -max_buffer_percent 60
 
 detailed_placement

@@ -2,7 +2,7 @@ set_thread_count $::env(THREADS)
 set result_dir $::env(RESULT_DIR)
 set report_dir $::env(REPORT_DIR)
 
-read_db $result_dir/5_route.odb
+read_db $result_dir/5_3_eco.odb
 
 # Every row is filled and the taps stay. Plain fillers only, because decap
 # cells added after routing can break spacing to the wires above them.

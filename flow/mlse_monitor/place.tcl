@@ -18,10 +18,13 @@ source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Every cell of the synthesized netlist is held to the band between columns 0
 # and 1. Port and repair buffers join no group and go where their nets need
-# them.
+# them. The 15 um strip between the keep-out and column 1 stays out of the
+# region, since 224 partition pins face it and placement had packed it with
+# 5,000 cells.
 set lanes {}
 set logic {}
 foreach inst [$block getInsts] {
@@ -49,21 +52,32 @@ set core [$block getCoreArea]
 odb::dbBox_create $region $band_west [$core yMin] $band_east [$keepout yMin]
 odb::dbBox_create $region $band_west [$keepout yMax] $band_east [$core yMax]
 odb::dbBox_create $region $band_west [$keepout yMin] [$keepout xMin] [$keepout yMax]
-odb::dbBox_create $region [$keepout xMax] [$keepout yMin] $band_east [$keepout yMax]
 set group [odb::dbGroup_create $region band_logic]
 foreach inst $logic {
   $group addInst $inst
 }
 puts "band region holds [llength $logic] cells"
 
-global_placement -timing_driven -density 0.6
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+source $::env(FLOW_DIR)/mlse_monitor/interface.tcl
+set moved [place_interface_registers {^(cap_clear|cap_enable|cap_stop|rd_req)$} [expr {2 * $dbu}]]
+puts "place: [llength $moved] registers placed beside their partition pins"
 
 source $::env(FLOW_DIR)/mlse_monitor/scan_chains.tcl
+
+# Repair would buffer nets on straight lines through the keep-out, so each
+# net that crosses it is first given a detour buffer at a corner.
+source $::env(FLOW_DIR)/mlse_monitor/keepout.tcl
+puts "place: [move_out_of_keepout] cells moved out of the keep-out"
+puts "place: [detour_keepout_nets keepout_detour] nets detoured around the keep-out"
 
 estimate_parasitics -placement
 buffer_ports
 repair_design
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
+puts "place: [move_out_of_keepout] repair cells moved out of the keep-out"
+puts "place: [detour_keepout_nets keepout_repair_detour] repaired nets detoured around the keep-out"
 write_db $result_dir/3_1_global.odb
 
 # The legalizer would push every buffer that placement and repair added out of

@@ -1,0 +1,80 @@
+set_thread_count $::env(THREADS)
+set result_dir $::env(RESULT_DIR)
+set report_dir $::env(REPORT_DIR)
+
+read_db $result_dir/5_route.odb
+source $::env(FLOW_DIR)/mlse_monitor/corners.tcl
+set ::clock_tree_built 1
+read_constraints $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+# extracted parasitics, written and read back as sign-off reads them
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $result_dir/5_route.spef
+foreach corner $corner_names {
+  read_spef -corner $corner $result_dir/5_route.spef
+}
+
+file delete -force $report_dir/eco_drc.rpt
+set eco_report $report_dir/eco_timing.txt
+tee -quiet -file $eco_report {report_worst_slack -max}
+tee -quiet -append -file $eco_report {report_tns -max}
+tee -quiet -append -file $eco_report {report_worst_slack -min}
+tee -quiet -append -file $eco_report {report_tns -min}
+tee -quiet -append -file $eco_report \
+  {report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -format end}
+tee -quiet -append -file $eco_report \
+  {report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 -format end}
+tee -quiet -append -file $eco_report {report_check_types -max_slew -max_capacitance -violators}
+
+# slew, setup and hold on the extracted layout
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_design -slew_margin 5 -cap_margin 5 -max_wire_length 150
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 -skip_buffer_removal
+}
+if {[sta::worst_slack_cmd min] < 0} {
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+}
+
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr changed
+  }
+}
+puts "eco: $changed cells added or resized"
+
+# The changed cells are legalized and the top is routed again in full, from
+# a new global route with the same settings as the first.
+if {$changed} {
+  detailed_placement
+  check_placement -verbose
+  $block destroyRoutes
+  global_route -congestion_report_file $report_dir/eco_congestion.rpt -verbose
+  detailed_route -output_drc $report_dir/eco_drc.rpt -save_guide_updates -verbose 1
+  check_antennas
+  global_connect
+}
+write_db $result_dir/5_3_eco.odb
+
+set markers 0
+if {[file exists $report_dir/eco_drc.rpt]} {
+  set file [open $report_dir/eco_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+}
+puts "router markers after the ECO: $markers"
+if {$markers} {
+  error "$markers router markers left, see $report_dir/eco_drc.rpt"
+}

@@ -1,0 +1,125 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set keepout [[lindex [$block getBlockages] 0] getBBox]
+set detour_margin [expr {2 * $dbu}]
+set detour_corners [list \
+  [list [expr {[$keepout xMin] - $detour_margin}] [expr {[$keepout yMin] - $detour_margin}]] \
+  [list [expr {[$keepout xMax] + $detour_margin}] [expr {[$keepout yMin] - $detour_margin}]] \
+  [list [expr {[$keepout xMin] - $detour_margin}] [expr {[$keepout yMax] + $detour_margin}]] \
+  [list [expr {[$keepout xMax] + $detour_margin}] [expr {[$keepout yMax] + $detour_margin}]]]
+
+proc crosses_keepout {x0 y0 x1 y1} {
+  set box $::keepout
+  return [expr {max($x0, $x1) > [$box xMin] && min($x0, $x1) < [$box xMax] &&
+                max($y0, $y1) > [$box yMin] && min($y0, $y1) < [$box yMax]}]
+}
+
+# both L-shaped routes between the points run through the keep-out
+proc keepout_blocks {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  return [expr {([crosses_keepout $x0 $y0 $x1 $y0] || [crosses_keepout $x1 $y0 $x1 $y1]) &&
+                ([crosses_keepout $x0 $y0 $x0 $y1] || [crosses_keepout $x0 $y1 $x1 $y1])}]
+}
+
+proc manhattan {from to} {
+  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+# Global placement and repair leave cells inside the keep-out, more than a
+# row search away from the nearest row. Each one moves straight out to the
+# nearest edge, where legalization then finds it a site.
+proc move_out_of_keepout {} {
+  set box $::keepout
+  set step [expr {round(0.5 * $::dbu)}]
+  set moved 0
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+    set bbox [$inst getBBox]
+    set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+    set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+    if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+    set moves [list \
+      [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $step - [$bbox getDX]}] [$bbox yMin]] \
+      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $step}] [$bbox yMin]] \
+      [list [expr {$y - [$box yMin]}] [$bbox xMin] [expr {[$box yMin] - $step - [$bbox getDY]}]] \
+      [list [expr {[$box yMax] - $y}] [$bbox xMin] [expr {[$box yMax] + $step}]]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] -> new_x new_y
+    $inst setLocation $new_x $new_y
+    incr moved
+  }
+  return $moved
+}
+
+# A net whose sinks its driver reaches only through the keep-out gets a
+# buffer just outside the corner with the shortest detour, which drives those
+# sinks. A net with several sinks also hands over every sink whose box with
+# the driver overlaps the keep-out, since a Steiner point inside the keep-out
+# blocks both ways. Clock nets are left to the tree builder and the router,
+# because a buffer would skew the tree.
+proc detour_keepout_nets {prefix} {
+  set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+  set detours 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] -> x y
+      if {[$iterm isOutputSignal]} {
+        set driver [list $x $y]
+      } elseif {[$iterm isInputSignal]} {
+        lappend sinks [list $iterm [list $x $y]]
+      }
+    }
+    if {$driver eq ""} continue
+    if {[lsearch -exact [lmap sink $sinks {[[lindex $sink 0] getMTerm] getName}] CLK] >= 0 ||
+        [lsearch -exact [lmap sink $sinks {[[lindex $sink 0] getMTerm] getName}] clk] >= 0} continue
+    set multiple [expr {[llength $sinks] > 1}]
+    set behind {}
+    foreach sink $sinks {
+      lassign $driver x0 y0
+      lassign [lindex $sink 1] x1 y1
+      if {[keepout_blocks $driver [lindex $sink 1]] || ($multiple && [crosses_keepout $x0 $y0 $x1 $y1])} {
+        lappend behind $sink
+      }
+    }
+    if {![llength $behind]} continue
+
+    set best ""
+    foreach corner $::detour_corners {
+      if {[keepout_blocks $driver $corner]} continue
+      set cost [manhattan $driver $corner]
+      foreach sink $behind {
+        if {[keepout_blocks $corner [lindex $sink 1]]} {
+          set cost ""
+          break
+        }
+        set cost [expr {$cost + [manhattan $corner [lindex $sink 1]]}]
+      }
+      if {$cost ne "" && ($best eq "" || $cost < [lindex $best 1])} {
+        set best [list $corner $cost]
+      }
+    }
+    if {$best eq ""} continue
+
+    set name ${prefix}_$detours
+    while {[$::block findInst $name] ne "NULL"} {
+      incr detours
+      set name ${prefix}_$detours
+    }
+    set buffer [odb::dbInst_create $::block $master $name]
+    set detour_net [odb::dbNet_create $::block ${name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $detour_net
+    foreach sink $behind {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $detour_net
+    }
+    $buffer setLocation {*}[lindex $best 0]
+    $buffer setPlacementStatus PLACED
+    incr detours
+  }
+  return $detours
+}
