@@ -61,9 +61,10 @@ top-drop: top-floorplan
 	  -- env $(TOP_ENV) SIGNOFF_CONFIG=$(TOP_CONFIG) $(OPENROAD) flow/mlse_monitor/drop.tcl
 	@cat $(TOP_DIR)/reports/drop.rpt
 
-# The band holds about a tenth of its area in cells, so a low target density
-# spreads them away from the east edge that the six far partitions pull on.
-TOP_PLACE_ENV = SDC_FILE=constraints/mlse_monitor/flow.sdc PLACE_DENSITY=0.35
+# The band holds about a seventh of its area in cells, so a low target
+# density spreads them away from the east edge that the six far partitions
+# pull on. At 0.35, bins of 20 um north-east of the keep-out held up to 60%.
+TOP_PLACE_ENV = SDC_FILE=constraints/mlse_monitor/flow.sdc PLACE_DENSITY=0.3
 
 .PHONY: top-place
 top-place: top-drop

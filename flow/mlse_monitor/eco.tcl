@@ -61,6 +61,7 @@ if {$changed} {
   detailed_placement
   check_placement -verbose
   $block destroyRoutes
+  set_global_routing_layer_adjustment M2-M7 0.25
   global_route -congestion_report_file $report_dir/eco_congestion.rpt -verbose
   detailed_route -output_drc $report_dir/eco_drc.rpt -save_guide_updates -verbose 1
   check_antennas

@@ -1,6 +1,14 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set keepout [[lindex [$block getBlockages] 0] getBBox]
+# the keep-out, and the strip east of it where placement keeps one
+set cleared [list [$keepout xMin] [$keepout yMin] [$keepout xMax] [$keepout yMax]]
+foreach blockage [lrange [$block getBlockages] 1 end] {
+  set box [$blockage getBBox]
+  if {[$box xMin] == [$keepout xMax] && [$box yMin] == [$keepout yMin] && [$box yMax] == [$keepout yMax]} {
+    lset cleared 2 [$box xMax]
+  }
+}
 set detour_margin [expr {2 * $dbu}]
 set detour_corners [list \
   [list [expr {[$keepout xMin] - $detour_margin}] [expr {[$keepout yMin] - $detour_margin}]] \
@@ -26,11 +34,12 @@ proc manhattan {from to} {
   return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
 }
 
-# Global placement and repair leave cells inside the keep-out, more than a
-# row search away from the nearest row. Each one moves straight out to the
-# nearest edge, where legalization then finds it a site.
+# Global placement and repair leave cells inside the keep-out and the strip,
+# more than a row search away from the nearest row. Each one moves straight
+# out to the nearest edge that has rows beyond it, where legalization then
+# finds it a site.
 proc move_out_of_keepout {} {
-  set box $::keepout
+  lassign $::cleared x_min y_min x_max y_max
   set step [expr {round(0.5 * $::dbu)}]
   set moved 0
   foreach inst [$::block getInsts] {
@@ -38,12 +47,14 @@ proc move_out_of_keepout {} {
     set bbox [$inst getBBox]
     set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
     set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
-    if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+    if {$x <= $x_min || $x >= $x_max || $y <= $y_min || $y >= $y_max} continue
     set moves [list \
-      [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $step - [$bbox getDX]}] [$bbox yMin]] \
-      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $step}] [$bbox yMin]] \
-      [list [expr {$y - [$box yMin]}] [$bbox xMin] [expr {[$box yMin] - $step - [$bbox getDY]}]] \
-      [list [expr {[$box yMax] - $y}] [$bbox xMin] [expr {[$box yMax] + $step}]]]
+      [list [expr {$x - $x_min}] [expr {$x_min - $step - [$bbox getDX]}] [$bbox yMin]] \
+      [list [expr {$y - $y_min}] [$bbox xMin] [expr {$y_min - $step - [$bbox getDY]}]] \
+      [list [expr {$y_max - $y}] [$bbox xMin] [expr {$y_max + $step}]]]
+    if {$x_max == [$::keepout xMax]} {
+      lappend moves [list [expr {$x_max - $x}] [expr {$x_max + $step}] [$bbox yMin]]
+    }
     lassign [lindex [lsort -integer -index 0 $moves] 0] -> new_x new_y
     $inst setLocation $new_x $new_y
     incr moved

@@ -22,9 +22,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Every cell of the synthesized netlist is held to the band between columns 0
 # and 1. Port and repair buffers join no group and go where their nets need
-# them. The 15 um strip between the keep-out and column 1 stays out of the
-# region, since 224 partition pins face it and placement had packed it with
-# 5,000 cells.
+# them.
 set lanes {}
 set logic {}
 foreach inst [$block getInsts] {
@@ -45,6 +43,12 @@ foreach blockage [$block getBlockages] {
 if {$keepout eq ""} {
   error "no keep-out in the floorplan"
 }
+
+# The strip between the keep-out and column 1 carries the nets to the 224
+# partition pins that face it. Cells there, repair buffers among them, left
+# the global route 1,200 gcells in overflow at the stock layer adjustment, so
+# the strip is kept free of cells.
+odb::dbBlockage_create $block [$keepout xMax] [$keepout yMin] $band_east [$keepout yMax]
 
 set region [odb::dbRegion_create $block band]
 $region setRegionType INCLUSIVE
@@ -69,14 +73,14 @@ source $::env(FLOW_DIR)/mlse_monitor/scan_chains.tcl
 # Repair would buffer nets on straight lines through the keep-out, so each
 # net that crosses it is first given a detour buffer at a corner.
 source $::env(FLOW_DIR)/mlse_monitor/keepout.tcl
-puts "place: [move_out_of_keepout] cells moved out of the keep-out"
+puts "place: [move_out_of_keepout] cells moved out of the keep-out and the strip"
 puts "place: [detour_keepout_nets keepout_detour] nets detoured around the keep-out"
 
 estimate_parasitics -placement
 buffer_ports
 repair_design
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
-puts "place: [move_out_of_keepout] repair cells moved out of the keep-out"
+puts "place: [move_out_of_keepout] repair cells moved out of the keep-out and the strip"
 puts "place: [detour_keepout_nets keepout_repair_detour] repaired nets detoured around the keep-out"
 write_db $result_dir/3_1_global.odb
 

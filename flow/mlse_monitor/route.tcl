@@ -19,8 +19,12 @@ detailed_placement
 global_connect
 estimate_parasitics -placement
 
-# M1 to M7 around the keep-out, whose obstructions the router honours
+# M1 to M7 around the keep-out, whose obstructions the router honours. With
+# no layer adjustment, the global route promised tracks that the detailed
+# router could not use (46,206 markers on M2 to M4 after its first pass), so
+# the kit's usual 0.25 is kept back on every layer.
 set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
