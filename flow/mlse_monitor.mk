@@ -88,7 +88,8 @@ TOP_SDCS = constraints/mlse_monitor/func.sdc constraints/mlse_monitor/flow.sdc c
 
 .PHONY: top-cts
 top-cts: top-place
-	@$(STAGE) 4_cts $(TOP_DIR) flow/mlse_monitor/cts.tcl flow/mlse_monitor/corners.tcl $(TOP_DIR)/3_place.odb \
+	@$(STAGE) 4_cts $(TOP_DIR) flow/mlse_monitor/cts.tcl flow/mlse_monitor/corners.tcl flow/mlse_monitor/keepout.tcl \
+	  $(TOP_DIR)/3_place.odb \
 	  $(TOP_CORNER_VIEWS) $(TOP_SDCS) \
 	  -- env $(TOP_BACK_ENV) $(OPENROAD) flow/mlse_monitor/cts.tcl
 	@for mode in func shift; do \
@@ -108,7 +109,7 @@ top-route: top-cts
 # changes a cell.
 .PHONY: top-eco
 top-eco: top-route
-	@$(STAGE) 5_3_eco $(TOP_DIR) flow/mlse_monitor/eco.tcl $(TOP_DIR)/5_2_route.hash \
+	@$(STAGE) 5_3_eco $(TOP_DIR) flow/mlse_monitor/eco.tcl flow/mlse_monitor/keepout.tcl $(TOP_DIR)/5_2_route.hash \
 	  -- env $(TOP_BACK_ENV) $(OPENROAD) flow/mlse_monitor/eco.tcl
 
 TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

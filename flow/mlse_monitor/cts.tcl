@@ -3,6 +3,7 @@ set result_dir $::env(RESULT_DIR)
 set report_dir $::env(REPORT_DIR)
 
 read_db $result_dir/3_place.odb
+source $::env(FLOW_DIR)/mlse_monitor/keepout.tcl
 source $::env(FLOW_DIR)/mlse_monitor/corners.tcl
 read_constraints $::env(TOP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -448,6 +449,7 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts $file [clock_summary "after the root delays"]
 close $file
+puts "cts: [move_out_of_keepout] tree cells moved out of the keep-out and the strip"
 detailed_placement
 
 # Port budgets follow the tree.
@@ -479,6 +481,7 @@ repair_design -max_wire_length 150
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10 -skip_buffer_removal
 repair_timing -hold -hold_margin 5 -max_buffer_percent 60
 
+puts "cts: [move_out_of_keepout] repair cells moved out of the keep-out and the strip"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -58,6 +58,8 @@ puts "eco: $changed cells added or resized"
 # The changed cells are legalized and the top is routed again in full, from
 # a new global route with the same settings as the first.
 if {$changed} {
+  source $::env(FLOW_DIR)/mlse_monitor/keepout.tcl
+  move_out_of_keepout
   detailed_placement
   check_placement -verbose
   $block destroyRoutes

@@ -97,6 +97,7 @@ optimize_mirroring
 # slew and load are repaired once more.
 estimate_parasitics -placement
 repair_design
+move_out_of_keepout
 detailed_placement
 check_placement -verbose
 

@@ -47,6 +47,7 @@ if {[sta::worst_slack_cmd max] < 0} {
 if {[sta::worst_slack_cmd min] < 0} {
   repair_timing -hold -hold_margin 5 -max_buffer_percent 60
 }
+move_out_of_keepout
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
