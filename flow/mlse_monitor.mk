@@ -105,8 +105,8 @@ top-route: top-cts
 	@$(STAGE) 5_2_route $(TOP_DIR) flow/mlse_monitor/detail_route.tcl $(TOP_DIR)/5_1_grt.odb \
 	  -- env $(TOP_BACK_ENV) $(OPENROAD) flow/mlse_monitor/detail_route.tcl
 
-# Post-route repair on the extracted layout, with a full reroute when it
-# changes a cell.
+# Post-route repair on the extracted layout. Only the nets of the cells that
+# it adds, resizes or moves are routed again.
 .PHONY: top-eco
 top-eco: top-route
 	@$(STAGE) 5_3_eco $(TOP_DIR) flow/mlse_monitor/eco.tcl flow/mlse_monitor/keepout.tcl $(TOP_DIR)/5_2_route.hash \

@@ -32,12 +32,21 @@ tee -quiet -append -file $eco_report \
   {report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 -format end}
 tee -quiet -append -file $eco_report {report_check_types -max_slew -max_capacitance -violators}
 
-# slew, setup and hold on the extracted layout
+# Slew, setup and hold on the extracted layout, with the global routes kept
+# up to date. Only the nets of new, resized or moved cells lose their wires,
+# so the detailed router routes them alone on top of the rest.
 set block [ord::get_db_block]
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+proc cell_states {block} {
+  set states [dict create]
+  foreach inst [$block getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $states
 }
+set before [cell_states $block]
+
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5 -max_wire_length 150
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 -skip_buffer_removal
@@ -45,26 +54,34 @@ if {[sta::worst_slack_cmd max] < 0} {
 if {[sta::worst_slack_cmd min] < 0} {
   repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 }
+source $::env(FLOW_DIR)/mlse_monitor/keepout.tcl
+move_out_of_keepout
+detailed_placement
+check_placement -verbose
 
+set after [cell_states $block]
 set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    incr changed
+set nets [dict create]
+dict for {name state} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+  incr changed
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set nets [$net getName] $net
+    }
   }
 }
-puts "eco: $changed cells added or resized"
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+puts "eco: $changed cells added, resized or moved, [dict size $nets] nets to route again"
 
-# The changed cells are legalized and the top is routed again in full, from
-# a new global route with the same settings as the first.
 if {$changed} {
-  source $::env(FLOW_DIR)/mlse_monitor/keepout.tcl
-  move_out_of_keepout
-  detailed_placement
-  check_placement -verbose
-  $block destroyRoutes
-  set_global_routing_layer_adjustment M2-M7 0.25
-  global_route -congestion_report_file $report_dir/eco_congestion.rpt -verbose
   detailed_route -output_drc $report_dir/eco_drc.rpt -save_guide_updates -verbose 1
   check_antennas
   global_connect
