@@ -5,7 +5,7 @@ set keepout [[lindex [$block getBlockages] 0] getBBox]
 set cleared [list [$keepout xMin] [$keepout yMin] [$keepout xMax] [$keepout yMax]]
 foreach blockage [lrange [$block getBlockages] 1 end] {
   set box [$blockage getBBox]
-  if {[$box xMin] == [$keepout xMax] && [$box yMin] == [$keepout yMin] && [$box yMax] == [$keepout yMax]} {
+  if {abs([$box xMin] - [$keepout xMax]) <= 3 * $dbu && [$box yMin] == [$keepout yMin] && [$box yMax] == [$keepout yMax]} {
     lset cleared 2 [$box xMax]
   }
 }

@@ -47,8 +47,11 @@ if {$keepout eq ""} {
 # The strip between the keep-out and column 1 carries the nets to the 224
 # partition pins that face it. Cells there, repair buffers among them, left
 # the global route 1,200 gcells in overflow at the stock layer adjustment, so
-# the strip is kept free of cells.
-odb::dbBlockage_create $block [$keepout xMax] [$keepout yMin] $band_east [$keepout yMax]
+# the strip is kept free of cells. Its rows keep their end caps, so the
+# blockage stops 2 um short of either side.
+set strip_margin [expr {2 * $dbu}]
+odb::dbBlockage_create $block [expr {[$keepout xMax] + $strip_margin}] [$keepout yMin] \
+  [expr {$band_east - $strip_margin}] [$keepout yMax]
 
 set region [odb::dbRegion_create $block band]
 $region setRegionType INCLUSIVE
