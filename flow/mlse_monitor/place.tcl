@@ -65,7 +65,7 @@ foreach inst $logic {
 }
 puts "band region holds [llength $logic] cells"
 
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 source $::env(FLOW_DIR)/mlse_monitor/interface.tcl
 set moved [place_interface_registers {^(cap_clear|cap_enable|cap_stop|rd_req)$} [expr {2 * $dbu}]]
