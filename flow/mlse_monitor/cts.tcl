@@ -227,6 +227,10 @@ foreach pin_x [lsort -integer [dict keys $columns]] {
   lappend lane_leaves $leaf
   incr column
 }
+
+# The tree builder may move clock gates towards their registers, which put
+# nine of them inside the keep-out, beyond the legalizer's search.
+puts "cts: [move_out_of_keepout] cells moved out of the keep-out and the strip after the tree"
 detailed_placement
 repair_clock_nets -max_wire_length 120
 
