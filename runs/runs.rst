@@ -251,6 +251,116 @@ area over the core.
      - not reported
      - not routed
      - not recorded
+   * - S4
+     - RTL 91c109d, stages 1578ab2, clean checkout
+     - ``mlse_lane``
+     - full sign-off, SIGNOFF OPEN on mutants
+     - +43.0
+     - 0
+     - +7.5
+     - 0
+     - clean
+     - as S3
+   * - T4
+     - RTL 91c109d, stages 2abf6d6 without the interface registers
+     - ``mlse_monitor``
+     - placement, trial global route
+     - -110.5 (ideal clocks)
+     - -737.4
+     - +40.1
+     - 0 (no adjustment)
+     - not routed
+     - not recorded
+   * - G5
+     - T4 with the tree and route stages of 1578ab2
+     - ``mlse_monitor``
+     - global route, stopped at its timing gate
+     - -142.6 on global routes
+     - -367.6
+     - -43.6
+     - 0 (no adjustment)
+     - not routed
+     - not recorded
+   * - G6
+     - T4 with the tree and route stages of 2abf6d6
+     - ``mlse_monitor``
+     - global route, stopped at its timing gate
+     - -39.4 on global routes
+     - -48.2
+     - +4.6
+     - 0 (no adjustment)
+     - not routed
+     - not recorded
+   * - R5 (top)
+     - G6
+     - ``mlse_monitor``
+     - detailed route, stopped in its second pass
+     - not timed
+     - not timed
+     - not timed
+     - 0 (no adjustment)
+     - 46,206 markers after the first pass
+     - not recorded
+   * - G7
+     - T4 with 22 interface registers moved beside the partition pins, tree and route stages of 2abf6d6
+     - ``mlse_monitor``
+     - global route
+     - -4.1 on global routes
+     - -4.9
+     - +3.2
+     - 0 (no adjustment); 4,490 at 0.25
+     - not routed
+     - not recorded
+   * - T5
+     - RTL 91c109d, stages 42fecdc, clean checkout, lane views of S4
+     - ``mlse_monitor``
+     - placement
+     - -170.4 (ideal clocks)
+     - -992.6
+     - +41.8
+     - not run
+     - not routed
+     - 151,249 with the partitions, 71%
+   * - C6 (top)
+     - T5
+     - ``mlse_monitor``
+     - clock trees and repair
+     - -168.4
+     - -2,783.2
+     - -2.0
+     - not run
+     - not routed
+     - 152,088 with the partitions, 71%
+   * - G8
+     - C6
+     - ``mlse_monitor``
+     - global route at adjustment 0.25, not converged after 20 extra iterations
+     - not timed
+     - not timed
+     - not timed
+     - not reported
+     - not routed
+     - as C6
+   * - F1
+     - C6, G8 stopped after 15 extra iterations
+     - ``mlse_monitor``
+     - global route with overflow allowed
+     - not timed
+     - not timed
+     - not timed
+     - 3,274 (2,114 gcells reported)
+     - not routed
+     - as C6
+   * - F2
+     - C6, adjustment 0.25 on M2 to M5 and 0.10 on M6 and M7, 15 extra iterations
+     - ``mlse_monitor``
+     - global route with overflow allowed
+     - not timed
+     - not timed
+     - not timed
+     - 1,231 (868 gcells reported)
+     - not routed
+     - as C6
 
 Synthesis cell counts against the requirements' estimates: the lane 47,148
 against 26,000 (commit 9550848), the top's own logic 17,771 against 14,000
@@ -259,5 +369,6 @@ against 26,000 (commit 9550848), the top's own logic 17,771 against 14,000
 Records: ``lane_floorplan_drop.rst`` (the drop run and the rows beside the
 macros), ``lane_place.rst`` (L1 and L2), ``lane_clock_tree.rst`` (C1 to C4), ``lane_route.rst`` (R1 to R4),
 ``lane_signoff.rst`` (S1), ``lane_second_pass.rst`` (L3 to S3), ``top_floorplan_place.rst`` (T1),
-``top_clock_tree.rst`` (C1 to C5 of the top), ``top_route.rst`` (G1 to G4, T2 and T3). R3's slack is the flow's own, with ``scan_en``
+``top_clock_tree.rst`` (C1 to C5 of the top), ``top_route.rst`` (G1 to G4, T2 and T3),
+``top_second_pass.rst`` (S4, T4 to G8, F1, F2). R3's slack is the flow's own, with ``scan_en``
 free and in-session extraction, and reads hold 35 ps worse than sign-off's.

@@ -45,7 +45,8 @@ proc cell_states {block} {
 }
 set before [cell_states $block]
 
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.10
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5 -max_wire_length 150
 if {[sta::worst_slack_cmd max] < 0} {

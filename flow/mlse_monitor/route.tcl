@@ -22,9 +22,12 @@ estimate_parasitics -placement
 # M1 to M7 around the keep-out, whose obstructions the router honours. With
 # no layer adjustment, the global route promised tracks that the detailed
 # router could not use (46,206 markers on M2 to M4 after its first pass), so
-# the kit's usual 0.25 is kept back on every layer.
+# the kit's usual 0.25 is kept back on the layers with cell pins. M6 and M7
+# carry only long runs over the partitions, and keep back 0.10, which cut
+# the overflow after 15 extra iterations from 3,274 to 1,231.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.10
 global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
