@@ -48,9 +48,9 @@ G6 takes the mask from the partitions' copy of the reset in the middle
 channel, sets the library's 320 ps slew limit on every net in the flow
 constraints (the partition view has none on its pins, and ``u_lane6/cap_stop``
 had reached 887 ps), buffers long wires at 150 um in the route stage, and
-repairs hold on the global routes. Setup repair there first took the last
-repeater off the net to ``u_lane6/cap_stop`` and left it at -1,292 ps, so
-buffer removal is now switched off after placement. G6 ended at setup
+repairs hold on the global routes. Setup repair there first removed six
+buffers and left the path to ``u_lane6/cap_stop`` at -1,292 ps, so buffer
+removal is now switched off after placement. G6 ended at setup
 -39.4 ps (``cap_stop`` of ``u_lane6``, about 410 um from its register in the
 band) and hold +4.6 ps, with no overflow.
 
@@ -120,8 +120,9 @@ The top's stages ran on the lane views of S4 with the scripts of commit
 42fecdc. Three earlier starts had stopped on script faults and are not
 recorded as runs: the last legalization of placement found two repair
 buffers inside the strip (DPL-0036), the strip's blockage covered the end
-caps of its rows (DPL-0033), and the tree builder moved nine of the
-register file's clock gates into the keep-out (DPL-0036). Each stage that
+caps of its rows (DPL-0033), and after the tree the legalizer could not
+place nine of the register file's clock gates (DPL-0036), with 142 cells
+then standing inside the keep-out or the strip. Each stage that
 legalizes now first moves such cells out to the nearest edge with rows. A
 fourth start was stopped because the placer's routability mode, with the
 strip blocked, had not ended after 22 of its iterations.
@@ -134,8 +135,8 @@ parasitics was -170.4 ps.
 
 .. image:: mlse_monitor/place_layout.png
 
-The tree (C6) moved 142 cells that the tree builder had put inside the
-keep-out. Setup repair after the tree reached +1.1 ps, and the hold round
+The tree stage (C6) moved 142 cells out of the keep-out and the strip
+after the tree was built. Setup repair after the tree reached +1.1 ps, and the hold round
 that followed added 3,795 buffers and left setup at -168.4 ps (TNS
 -2,783 ps), on the paths from the partitions' ``rd_valid`` to the readout
 engine's ``receive_count``, with hold at -2.0 ps. The same loss after the

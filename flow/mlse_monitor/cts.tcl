@@ -228,8 +228,8 @@ foreach pin_x [lsort -integer [dict keys $columns]] {
   incr column
 }
 
-# The tree builder may move clock gates towards their registers, which put
-# nine of them inside the keep-out, beyond the legalizer's search.
+# After the tree, 142 cells stood inside the keep-out or the strip, and the
+# legalizer could not place nine clock gates among them (DPL-0036).
 puts "cts: [move_out_of_keepout] cells moved out of the keep-out and the strip after the tree"
 detailed_placement
 repair_clock_nets -max_wire_length 120

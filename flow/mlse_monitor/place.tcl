@@ -45,8 +45,9 @@ if {$keepout eq ""} {
 }
 
 # The strip between the keep-out and column 1 carries the nets to the 224
-# partition pins that face it. Cells there, repair buffers among them, left
-# the global route 1,200 gcells in overflow at the stock layer adjustment, so
+# partition pins that face it. With 2,725 cells there, repair buffers among
+# them, 2,571 of 3,490 overflowing gcells of a global route at the kit's
+# layer adjustment lay in the strip and the keep-out corner beside it, so
 # the strip is kept free of cells. Its rows keep their end caps, so the
 # blockage stops 2 um short of either side.
 set strip_margin [expr {2 * $dbu}]

@@ -40,8 +40,8 @@ tee -quiet -append -file $global_report {report_tns -min}
 # Slew, setup and hold repair on the global routes, with the routes kept up
 # to date. The clock wires' global routes moved hold at FF by up to 45 ps
 # from the placement estimate after the tree. Buffer removal is left out,
-# because it took the last repeater off a net to a far partition, which the
-# global route then ran 365 um unbuffered (-1.29 ns).
+# because in one run it removed six buffers and left the path to
+# u_lane6/cap_stop at -1.29 ns.
 global_route -start_incremental
 repair_design -max_wire_length 150
 if {[sta::worst_slack_cmd max] < 0} {
