@@ -174,13 +174,28 @@ report lie within x 280 to 360 um, y 40 to 120 um)::
     M6             2575198        175247            6.81%             4 /  0 / 728
     Total         13968459       1902392           13.62%            13 / 11 / 1231
 
+A third trial (N1) rebuilt the power grid, placement and tree with M8
+straps of 0.6 um instead of 1.8 um, at the same centres (so the partition's
+feed rows are unchanged), and routed it with F2's adjustments. Placement
+and the tree came out as in C6 (setup -168.4 ps after the tree), and the
+overflow after 15 extra iterations fell to 445, 240 of it on M6, in 13
+minutes::
+
+    M3             1931525        566863           29.35%             0 /  2 / 56
+    M6             2575198        188495            7.32%             3 /  0 / 240
+    Total         13968012       2139651           15.32%             6 /  6 / 445
+
+The rest still lies south of the keep-out's south-east corner (700 of the
+772 on the 595 gcells of its report within x 280 to 360 um, y 40 to
+120 um). The narrower straps are not in the flow: their effect on the
+top's drop (0.85% of the 2% share with 1.8 um straps) has not been run.
+
 So the top has no detailed route, final database, GDS or sign-off run in
-this pass. The next pass has two remedies to try, each judged on the
-global route with F2's adjustments: a pin plan of the partition that keeps
-the read data and configuration pins of column 1 out of the keep-out's
-height (the window from 47 to 77 um above the partition's south edge serves
-both rows), and narrower M8 straps over the partitions, so that their via
-stacks take fewer M6 tracks.
+this pass. The next pass takes the narrower M8 straps into the flow once
+the drop stage passes with them, and tries a pin plan of the partition that
+keeps the read data and configuration pins of column 1 out of the
+keep-out's height (the window from 47 to 77 um above the partition's south
+edge serves both rows), each judged on the global route.
 
 The final stage's scripts had never run. As a check of the scripts alone,
 ``final.tcl``, the GDS merge and ``images.tcl`` were run on G7's database
