@@ -5,9 +5,10 @@ The first pass of the top stopped in global routing (runs G1 to G4 in
 ``top_route.rst``). Placement had packed the east edge of the band and the
 15 um strip between the keep-out and column 1, and repair had put buffers on
 straight lines across the keep-out. The runs below were made on the lane
-views of S3. T4 to G7 ran the stage scripts from a scratch folder with six
-threads, and their changes were then committed; the release run rebuilt
-everything from a clean checkout with eight threads.
+views of S3. T4 to G7 ran the stage scripts from a scratch folder with four
+to eight threads, and their changes were then committed; the release run
+rebuilt everything from a clean checkout with eight threads, and F1, F2 and
+N1 started from its databases.
 
 Placement (T4)
 --------------
@@ -189,8 +190,8 @@ The rest still lies south of the keep-out's south-east corner (700 of the
 772 on the 595 gcells of its report within x 280 to 360 um, y 40 to
 120 um). The floorplan drop stage on N1's grid gave 1.23% on VDD and
 1.15% on VSS, within the top's 2% share, against 0.85% and 0.78% with
-1.8 um straps (planned power, an estimate). The narrower straps were tried
-after this pass's code was frozen for CI, so they are not in the flow yet.
+1.8 um straps (planned power, an estimate). The narrower straps were the
+last trial of this pass and are not in the flow yet.
 
 So the top has no detailed route, final database, GDS or sign-off run in
 this pass. The next pass takes the narrower M8 straps into the flow, and
