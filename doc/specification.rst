@@ -284,9 +284,10 @@ The lane ports sit on the south edge in lane order under their columns, the
 AXI ports and ``irq`` on the west edge, and the clocks, resets and test ports
 on the north edge. The top routes signals on M1 to M7. Its M8 and M9 mesh
 carries the supply over the whole outline and the keep-out: M8 straps of
-1.8 um in pairs centred on each partition row at a 9.565 um pitch, so that
+0.6 um in pairs centred on each partition row at a 9.565 um pitch, so that
 each partition's M5 straps are joined at most 10 um apart, and M9 straps of
-1.4 um every 2.5 um. Each bump is modelled by feed points on the M9 straps
+1.4 um every 2.5 um. The M8 straps are kept narrow because the via stacks
+under them block the M6 tracks that carry the nets to the far partitions. Each bump is modelled by feed points on the M9 straps
 under its 16 um pad, at 50 um pitch for each rail.
 
 Clocking

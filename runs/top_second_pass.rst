@@ -190,12 +190,13 @@ The rest still lies south of the keep-out's south-east corner (700 of the
 772 on the 595 gcells of its report within x 280 to 360 um, y 40 to
 120 um). The floorplan drop stage on N1's grid gave 1.23% on VDD and
 1.15% on VSS, within the top's 2% share, against 0.85% and 0.78% with
-1.8 um straps (planned power, an estimate). The narrower straps were the
-last trial of this pass and are not in the flow yet.
+1.8 um straps (planned power, an estimate). The narrower straps are in the
+flow from the commit that follows this record, and they have not yet run
+through the flow's own stages from a clean checkout.
 
 So the top has no detailed route, final database, GDS or sign-off run in
-this pass. The next pass takes the narrower M8 straps into the flow, and
-tries a pin plan of the partition that
+this pass. The next pass routes with the narrower M8 straps, and tries a
+pin plan of the partition that
 keeps the read data and configuration pins of column 1 out of the
 keep-out's height (the window from 47 to 77 um above the partition's south
 edge serves both rows), each judged on the global route.

@@ -176,7 +176,7 @@ if {[lsort -integer [dict keys $lanes]] ne {0 1 2 3 4 5 6 7}} {
 # The partitions' drop runs are fed where these M8 straps cross them, so the
 # rows must be the ones that the lane's feed points assume. The north row
 # stands on a coarser grid than the strap pitch, which leaves its straps
-# 10 nm off, well inside their 1.8 um width.
+# 10 nm off, well inside their 0.6 um width.
 if {[dict size $lanes] == 8} {
   set lane_box [[dict get $lanes 0] getBBox]
   set lane_height [expr {[$lane_box yMax] - [$lane_box yMin]}]

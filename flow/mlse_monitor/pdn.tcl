@@ -30,8 +30,13 @@ foreach inst [$block getInsts] {
 }
 lassign [lsort -integer -unique $row_middles] south_middle north_middle
 set core_south [[$block getCoreArea] yMin]
-set m8_width 1.8
-set m8_spacing 1.0
+# Each strap's via stacks down to the partitions' M5 straps block M6 across
+# the strap's width, so the straps are kept narrow: at 0.6 um instead of
+# 1.8 um the global route's overflow fell from 1,231 to 445 (run N1) and the
+# floorplan drop rose from 0.85% to 1.23% of the top's 2% share. The pair's
+# centres stay 2.8 um apart.
+set m8_width 0.6
+set m8_spacing 2.2
 set m8_pitch_dbu [expr {int(floor(($north_middle - $south_middle) / ceil(($north_middle - $south_middle) / (10.0 * $dbu))))}]
 set m8_pitch [expr {double($m8_pitch_dbu) / $dbu}]
 set m8_offset [expr {fmod(($south_middle - $core_south) / double($dbu) - ($m8_width + $m8_spacing) / 2, $m8_pitch)}]

@@ -46,7 +46,7 @@ of both levels in CI.
 | Channels between partitions | at most 10 um | 9.99 um between rows, 9.98 um between columns | `make top-check-floorplan` |
 | Keep-out | about 5% of the outline | 103.73 um square, 5.00% | `make top-check-floorplan` |
 | Static drop, partition | 1% (its share of 3%) | 0.82% | S3, S4 |
-| Static drop, top | 2% (its share of 3%) | 0.85% on the floorplan grid with the bump model, planned power (estimate) | top drop stage, 42fecdc |
+| Static drop, top | 2% (its share of 3%) | 1.23% on the floorplan grid with the bump model, planned power (estimate) | top drop stage of N1 |
 | Updates a lane a cycle | 4 | 4.0 at both levels | bench |
 | Dropped updates | 0 | 0 | bench |
 | Update latency after the survivor exit | at most 6 cycles | 4 | `tests/lane_latency.sh` |
@@ -89,8 +89,8 @@ Open:
   lane 2's read data pins face the strip and the nets to columns 1 to 3
   turn east onto M6 (`runs/top_second_pass.rst`, G8 and F1; 0.10 on M6
   and M7, now in the flow, cut the overflow from 3,274 to 1,231 in F2, and
-  M8 straps of 0.6 um in place of 1.8 um cut it to 445 in N1, a trial not
-  yet in the flow, with the top's floorplan drop at 1.23%); everything
+  M8 straps of 0.6 um in place of 1.8 um, now in the flow, cut it to 445
+  in N1, with the top's floorplan drop at 1.23%); everything
   after it (detailed routing, the post-route repair stage, GDS, hand-off
   views and the top's sign-off run) has not run on the top;
 - the top's setup at SS: -4.1 ps on the global routes of G7, after the
