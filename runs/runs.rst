@@ -368,7 +368,17 @@ area over the core.
      - -168.4 after the tree
      - -2,783.2 after the tree
      - -2.0 after the tree
-     - 445 (595 gcells reported)
+     - 803 (595 gcells reported), global router alone without timing data
+     - not routed
+     - as C6
+   * - F3
+     - C6, F2's adjustments, 25 extra iterations
+     - ``mlse_monitor``
+     - global route with overflow allowed
+     - not timed
+     - not timed
+     - not timed
+     - 445 (304 gcells reported)
      - not routed
      - as C6
 
@@ -380,5 +390,5 @@ Records: ``lane_floorplan_drop.rst`` (the drop run and the rows beside the
 macros), ``lane_place.rst`` (L1 and L2), ``lane_clock_tree.rst`` (C1 to C4), ``lane_route.rst`` (R1 to R4),
 ``lane_signoff.rst`` (S1), ``lane_second_pass.rst`` (L3 to S3), ``top_floorplan_place.rst`` (T1),
 ``top_clock_tree.rst`` (C1 to C5 of the top), ``top_route.rst`` (G1 to G4, T2 and T3),
-``top_second_pass.rst`` (S4, T4 to G8, F1, F2, N1). R3's slack is the flow's own, with ``scan_en``
+``top_second_pass.rst`` (S4, T4 to G8, F1 to F3, N1). R3's slack is the flow's own, with ``scan_en``
 free and in-session extraction, and reads hold 35 ps worse than sign-off's.

@@ -177,17 +177,30 @@ report lie within x 280 to 360 um, y 40 to 120 um)::
 
 A third trial (N1) rebuilt the power grid, placement and tree with M8
 straps of 0.6 um instead of 1.8 um, at the same centres (so the partition's
-feed rows are unchanged), and routed it with F2's adjustments. Placement
-and the tree came out as in C6 (setup -168.4 ps after the tree), and the
-overflow after 15 extra iterations fell to 445, 240 of it on M6, in 13
-minutes::
+feed rows are unchanged). Placement and the tree came out as in C6 (setup
+-168.4 ps after the tree). Its tree database was then routed by the global
+router alone, with F2's adjustments and 15 extra iterations, but without
+timing data, so that no net was routed as critical; the overflow came to
+803, 251 of it on M6, in 13 minutes::
+
+    M3             1931525        485055           25.11%             0 /  6 / 161
+    M6             2702425        192688            7.13%             3 /  0 / 251
+    Total         14156446       1858155           13.13%            12 / 11 / 803
+
+A fourth run (F3) routed C6's database, with the 1.8 um straps, at F2's
+adjustments for 25 extra iterations through the route stage's own script,
+and left 445, 240 of it on M6, after 49 minutes::
 
     M3             1931525        566863           29.35%             0 /  2 / 56
     M6             2575198        188495            7.32%             3 /  0 / 240
     Total         13968012       2139651           15.32%             6 /  6 / 445
 
-The rest still lies south of the keep-out's south-east corner (700 of the
-772 on the 595 gcells of its report within x 280 to 360 um, y 40 to
+An earlier version of this record gave F3's figures as N1's. N1 and F2 differ
+in the timing data as well as in the straps, so the straps' share of the
+fall from 1,231 to 803 is not known.
+
+N1's overflow still lies south of the keep-out's south-east corner (700 of
+the 772 on the 595 gcells of its report within x 280 to 360 um, y 40 to
 120 um). The floorplan drop stage on N1's grid gave 1.23% on VDD and
 1.15% on VSS, within the top's 2% share, against 0.85% and 0.78% with
 1.8 um straps (planned power, an estimate). The narrower straps are in the

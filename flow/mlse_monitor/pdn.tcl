@@ -32,7 +32,8 @@ lassign [lsort -integer -unique $row_middles] south_middle north_middle
 set core_south [[$block getCoreArea] yMin]
 # Each strap's via stacks down to the partitions' M5 straps block M6 across
 # the strap's width, so the straps are kept narrow: at 0.6 um instead of
-# 1.8 um the global route's overflow fell from 1,231 to 445 (run N1) and the
+# 1.8 um the global route's overflow after 15 extra iterations came to 803
+# (run N1, routed without timing data) against 1,231 (F2, with it), and the
 # floorplan drop rose from 0.85% to 1.23% of the top's 2% share. The pair's
 # centres stay 2.8 um apart.
 set m8_width 0.6

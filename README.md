@@ -89,8 +89,9 @@ Open:
   lane 2's read data pins face the strip and the nets to columns 1 to 3
   turn east onto M6 (`runs/top_second_pass.rst`, G8 and F1; 0.10 on M6
   and M7, now in the flow, cut the overflow from 3,274 to 1,231 in F2, and
-  M8 straps of 0.6 um in place of 1.8 um, now in the flow, cut it to 445
-  in N1, with the top's floorplan drop at 1.23%); everything
+  with M8 straps of 0.6 um in place of 1.8 um, now in the flow, N1 left
+  803, routed without timing data, with the top's floorplan drop at 1.23%;
+  25 extra iterations on the 1.8 um straps left 445 in F3); everything
   after it (detailed routing, the post-route repair stage, GDS, hand-off
   views and the top's sign-off run) has not run on the top;
 - the top's setup at SS: -4.1 ps on the global routes of G7, after the
