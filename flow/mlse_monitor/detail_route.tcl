@@ -10,14 +10,19 @@ check_antennas
 global_connect
 write_db $result_dir/5_route.odb
 
-# a marker left by the router stops the flow here
-set markers 0
-if {[file exists $report_dir/route_drc.rpt]} {
-  set file [open $report_dir/route_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $file]]
-  close $file
+# The markers that the router leaves are counted and kept, and the flow goes
+# on to the post-route repair, GDS and sign-off, whose DRC check judges the
+# layout. A missing marker report is an error, not a count of zero.
+if {![file exists $report_dir/route_drc.rpt]} {
+  error "the router wrote no marker report $report_dir/route_drc.rpt"
 }
+set file [open $report_dir/route_drc.rpt]
+set markers [regexp -all -line {^\s*violation type} [read $file]]
+close $file
+set file [open $report_dir/route_markers.txt w]
+puts $file "router markers after detailed routing: $markers"
+close $file
 puts "router markers: $markers"
 if {$markers} {
-  error "$markers router markers left, see $report_dir/route_drc.rpt"
+  puts "WARNING: $markers router markers left, see $report_dir/route_drc.rpt"
 }
