@@ -10,6 +10,14 @@ foreach blockage [lrange [$block getBlockages] 1 end] {
   }
 }
 set detour_margin [expr {2 * $dbu}]
+# The east corners lead into the strip, 15.5 um wide, while the west corners
+# lead into the band west of the keep-out, 63 um wide. Chosen by length
+# alone, 284 detours of run N1 took the south-east corner and 181 the
+# north-east one, and their buffers and nets filled the strip's mouths,
+# where the global route overflowed. A detour by an east corner therefore
+# counts 150 um more, so that only nets that start or end beside the strip
+# take it.
+set detour_strip_cost [expr {150 * $dbu}]
 set detour_corners [list \
   [list [expr {[$keepout xMin] - $detour_margin}] [expr {[$keepout yMin] - $detour_margin}]] \
   [list [expr {[$keepout xMax] + $detour_margin}] [expr {[$keepout yMin] - $detour_margin}]] \
@@ -101,6 +109,9 @@ proc detour_keepout_nets {prefix} {
     foreach corner $::detour_corners {
       if {[keepout_blocks $driver $corner]} continue
       set cost [manhattan $driver $corner]
+      if {[lindex $corner 0] > [$::keepout xMax]} {
+        set cost [expr {$cost + $::detour_strip_cost}]
+      }
       foreach sink $behind {
         if {[keepout_blocks $corner [lindex $sink 1]]} {
           set cost ""
