@@ -26,16 +26,27 @@ estimate_parasitics -placement
 # carry only long runs over the partitions, and keep back 0.10, which cut
 # the overflow after 15 extra iterations from 3,274 to 1,231.
 #
-# With these adjustments the global route has not converged in any run (F1
-# to F3, N1, R1). After 25 extra iterations R1 left an overflow of 220
-# (179 on the 171 gcells of its report), all at the strip's south mouth and
-# lane 2's west edge, none in the keep-out, so the route is kept with that overflow and the detailed
-# router, whose markers the next stage counts, is left to resolve it.
+# A global route left with overflow is no start for the rest: R1 kept an
+# overflow of 220 after 25 extra iterations, read setup -1,414.8 ps and hold
+# -969.5 ps on its routes, and then spent over an hour in the first pass of
+# repair_design. The route is written with its overflow for the congestion
+# map, and the stage stops on any overflowing gcell.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.10
+file delete -force $report_dir/route_congestion.rpt
 global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose \
   -allow_congestion -congestion_iterations 25
+set overflowing 0
+if {[file exists $report_dir/route_congestion.rpt]} {
+  set file [open $report_dir/route_congestion.rpt]
+  set overflowing [regexp -all -line {^violation type:} [read $file]]
+  close $file
+}
+if {$overflowing} {
+  write_db $result_dir/5_1_grt_overflow.odb
+  error "the global route left $overflowing overflowing gcells, see $report_dir/route_congestion.rpt"
+}
 
 estimate_parasitics -global_routing
 set global_report $report_dir/route_global_timing.txt
@@ -60,7 +71,7 @@ if {[sta::worst_slack_cmd min] < 0} {
 move_out_of_keepout
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
 
 estimate_parasitics -global_routing
 tee -quiet -append -file $global_report {report_worst_slack -max}
