@@ -98,18 +98,30 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 # standard cell rows
 cut_rows -halo_width_x 1.08 -halo_width_y 1.08
 
-# cut_rows only clears macros, so the rows across the keep-out are split here
+# cut_rows only clears macros, so the rows across the keep-out are split here.
+# The strip between the keep-out and column 1 gets no rows either, nor its
+# mouths, 20 um beyond the keep-out's ends: the nets to the partition pins
+# that face the keep-out turn there, and the 621 cells that placement had
+# put on the strip's rows beside the keep-out and the partitions (run P7 of
+# the top) took the tracks that those nets need.
 set halo [um 1.08]
+set mouth [um 20.0]
+set strip_east [um $band_east]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box xMax] <= [lindex $keepout 0] - $halo || [$box xMin] >= [lindex $keepout 2] + $halo ||
-      [$box yMax] <= [lindex $keepout 1] - $halo || [$box yMin] >= [lindex $keepout 3] + $halo} continue
+  if {[$box xMax] <= [lindex $keepout 0] - $halo || [$box xMin] >= $strip_east ||
+      [$box yMax] <= [lindex $keepout 1] - $mouth || [$box yMin] >= [lindex $keepout 3] + $mouth} continue
+  if {[$box yMax] > [lindex $keepout 1] - $halo && [$box yMin] < [lindex $keepout 3] + $halo} {
+    set cut_west [expr {[lindex $keepout 0] - $halo}]
+  } else {
+    set cut_west [lindex $keepout 2]
+  }
   set site [$row getSite]
   set site_width [$site getWidth]
   set name [$row getName]
   set orient [$row getOrient]
-  set west_sites [expr {([lindex $keepout 0] - $halo - [$box xMin]) / $site_width}]
-  set east_sites [expr {([$box xMax] - [lindex $keepout 2] - $halo) / $site_width}]
+  set west_sites [expr {($cut_west - [$box xMin]) / $site_width}]
+  set east_sites [expr {([$box xMax] - $strip_east) / $site_width}]
   set east_x [expr {[$box xMax] - $east_sites * $site_width}]
   odb::dbRow_destroy $row
   if {$west_sites > 0} {
