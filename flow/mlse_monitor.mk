@@ -49,7 +49,7 @@ top-synth: top-lane_views
 
 .PHONY: top-floorplan
 top-floorplan: top-synth
-	@$(STAGE) 2_1_floorplan $(TOP_DIR) $(SETUP_HASH) flow/mlse_monitor/floorplan.tcl \
+	@$(STAGE) 2_1_floorplan $(TOP_DIR) $(SETUP_HASH) flow/mlse_monitor/floorplan.tcl flow/mlse_monitor/strip.tcl \
 	  $(TOP_DIR)/1_synth.v $(TOP_VIEWS)/mlse_lane.lef \
 	  -- env $(TOP_ENV) $(OPENROAD) flow/mlse_monitor/floorplan.tcl
 	@$(STAGE) 2_2_pdn $(TOP_DIR) flow/mlse_monitor/pdn.tcl $(TOP_DIR)/2_1_floorplan.odb \
@@ -69,7 +69,7 @@ TOP_PLACE_ENV = SDC_FILE=constraints/mlse_monitor/flow.sdc PLACE_DENSITY=0.3
 .PHONY: top-place
 top-place: top-drop
 	@$(STAGE) 3_place $(TOP_DIR) flow/mlse_monitor/place.tcl flow/mlse_monitor/scan_chains.tcl \
-	  flow/mlse_monitor/keepout.tcl flow/mlse_monitor/interface.tcl $(TOP_DIR)/2_2_pdn.odb "$(TOP_PLACE_ENV)" \
+	  flow/mlse_monitor/keepout.tcl flow/mlse_monitor/strip.tcl flow/mlse_monitor/interface.tcl $(TOP_DIR)/2_2_pdn.odb "$(TOP_PLACE_ENV)" \
 	  $(TOP_VIEWS)/mlse_lane_SS.lib constraints/mlse_monitor/func.sdc constraints/mlse_monitor/flow.sdc \
 	  -- env $(TOP_ENV) $(TOP_PLACE_ENV) $(OPENROAD) flow/mlse_monitor/place.tcl
 	@for mode in func shift; do \
@@ -88,7 +88,7 @@ TOP_SDCS = constraints/mlse_monitor/func.sdc constraints/mlse_monitor/flow.sdc c
 
 .PHONY: top-cts
 top-cts: top-place
-	@$(STAGE) 4_cts $(TOP_DIR) flow/mlse_monitor/cts.tcl flow/mlse_monitor/corners.tcl flow/mlse_monitor/keepout.tcl \
+	@$(STAGE) 4_cts $(TOP_DIR) flow/mlse_monitor/cts.tcl flow/mlse_monitor/corners.tcl flow/mlse_monitor/keepout.tcl flow/mlse_monitor/strip.tcl \
 	  $(TOP_DIR)/3_place.odb \
 	  $(TOP_CORNER_VIEWS) $(TOP_SDCS) \
 	  -- env $(TOP_BACK_ENV) $(OPENROAD) flow/mlse_monitor/cts.tcl
@@ -99,7 +99,7 @@ top-cts: top-place
 
 .PHONY: top-route
 top-route: top-cts
-	@$(STAGE) 5_1_grt $(TOP_DIR) flow/mlse_monitor/route.tcl flow/mlse_monitor/keepout.tcl $(TOP_DIR)/4_cts.odb \
+	@$(STAGE) 5_1_grt $(TOP_DIR) flow/mlse_monitor/route.tcl flow/mlse_monitor/keepout.tcl flow/mlse_monitor/strip.tcl $(TOP_DIR)/4_cts.odb \
 	  $(TOP_CORNER_VIEWS) \
 	  -- env $(TOP_BACK_ENV) $(OPENROAD) flow/mlse_monitor/route.tcl
 	@$(STAGE) 5_2_route $(TOP_DIR) flow/mlse_monitor/detail_route.tcl $(TOP_DIR)/5_1_grt.odb \
@@ -109,7 +109,7 @@ top-route: top-cts
 # it adds, resizes or moves are routed again.
 .PHONY: top-eco
 top-eco: top-route
-	@$(STAGE) 5_3_eco $(TOP_DIR) flow/mlse_monitor/eco.tcl flow/mlse_monitor/keepout.tcl $(TOP_DIR)/5_2_route.hash \
+	@$(STAGE) 5_3_eco $(TOP_DIR) flow/mlse_monitor/eco.tcl flow/mlse_monitor/keepout.tcl flow/mlse_monitor/strip.tcl $(TOP_DIR)/5_2_route.hash \
 	  -- env $(TOP_BACK_ENV) $(OPENROAD) flow/mlse_monitor/eco.tcl
 
 TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

@@ -233,6 +233,7 @@ foreach pin_x [lsort -integer [dict keys $columns]] {
 puts "cts: [move_out_of_keepout] cells moved out of the keep-out and the strip after the tree"
 detailed_placement
 repair_clock_nets -max_wire_length 120
+puts "cts: [move_out_of_keepout] clock repeaters moved out of the keep-out and the strip"
 
 # The repeaters that repair puts on the long wires are sized up to the root
 # buffer, because the partitions' latency sets the latency of the whole tree.

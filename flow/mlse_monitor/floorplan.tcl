@@ -105,7 +105,8 @@ cut_rows -halo_width_x 1.08 -halo_width_y 1.08
 # put on the strip's rows beside the keep-out and the partitions (run P7 of
 # the top) took the tracks that those nets need.
 set halo [um 1.08]
-set mouth [um 20.0]
+source $::env(FLOW_DIR)/mlse_monitor/strip.tcl
+set mouth [um $strip_mouth_um]
 set strip_east [um $band_east]
 foreach row [$block getRows] {
   set box [$row getBBox]

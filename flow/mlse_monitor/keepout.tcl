@@ -1,14 +1,15 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set keepout [[lindex [$block getBlockages] 0] getBBox]
-# the keep-out, and the strip east of it where placement keeps one
-set cleared [list [$keepout xMin] [$keepout yMin] [$keepout xMax] [$keepout yMax]]
-foreach blockage [lrange [$block getBlockages] 1 end] {
-  set box [$blockage getBBox]
-  if {abs([$box xMin] - [$keepout xMax]) <= 3 * $dbu && [$box yMin] == [$keepout yMin] && [$box yMax] == [$keepout yMax]} {
-    lset cleared 2 [$box xMax]
-  }
-}
+# Ground without rows: the keep-out, and the strip between it and column 1,
+# which the floorplan leaves without rows at the keep-out's height and in its
+# mouths beyond the keep-out's ends.
+source $::env(FLOW_DIR)/mlse_monitor/strip.tcl
+set strip_east [[[$block findInst u_lane2] getBBox] xMin]
+set strip_mouth [expr {round($strip_mouth_um * $dbu)}]
+set cleared [list \
+  [list [$keepout xMin] [$keepout yMin] [$keepout xMax] [$keepout yMax]] \
+  [list [$keepout xMax] [expr {[$keepout yMin] - $strip_mouth}] $strip_east [expr {[$keepout yMax] + $strip_mouth}]]]
 set detour_margin [expr {2 * $dbu}]
 # The east corners lead into the strip, 15.5 um wide, while the west corners
 # lead into the band west of the keep-out, 63 um wide. Chosen by length
@@ -42,26 +43,49 @@ proc manhattan {from to} {
   return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
 }
 
-# Global placement and repair leave cells inside the keep-out and the strip,
+# Global placement, repair and the tree leave cells on ground without rows,
 # more than a row search away from the nearest row. Each one moves straight
-# out to the nearest edge that has rows beyond it, where legalization then
-# finds it a site.
+# out of the cleared box that holds it, by the shortest way that ends outside
+# every cleared box and not on a partition, where legalization then finds it
+# a site.
+proc in_cleared {x y} {
+  foreach box $::cleared {
+    lassign $box x_min y_min x_max y_max
+    if {$x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc move_out_of_keepout {} {
-  lassign $::cleared x_min y_min x_max y_max
   set step [expr {round(0.5 * $::dbu)}]
   set moved 0
   foreach inst [$::block getInsts] {
     if {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
     set bbox [$inst getBBox]
-    set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
-    set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
-    if {$x <= $x_min || $x >= $x_max || $y <= $y_min || $y >= $y_max} continue
-    set moves [list \
-      [list [expr {$x - $x_min}] [expr {$x_min - $step - [$bbox getDX]}] [$bbox yMin]] \
-      [list [expr {$y - $y_min}] [$bbox xMin] [expr {$y_min - $step - [$bbox getDY]}]] \
-      [list [expr {$y_max - $y}] [$bbox xMin] [expr {$y_max + $step}]]]
-    if {$x_max == [$::keepout xMax]} {
-      lappend moves [list [expr {$x_max - $x}] [expr {$x_max + $step}] [$bbox yMin]]
+    set dx [$bbox getDX]
+    set dy [$bbox getDY]
+    set x [expr {[$bbox xMin] + $dx / 2}]
+    set y [expr {[$bbox yMin] + $dy / 2}]
+    if {![in_cleared $x $y]} continue
+    set moves {}
+    foreach box $::cleared {
+      lassign $box x_min y_min x_max y_max
+      if {$x <= $x_min || $x >= $x_max || $y <= $y_min || $y >= $y_max} continue
+      foreach {cost new_x new_y} [list \
+          [expr {$x - $x_min}] [expr {$x_min - $step - $dx}] [$bbox yMin] \
+          [expr {$x_max - $x}] [expr {$x_max + $step}] [$bbox yMin] \
+          [expr {$y - $y_min}] [$bbox xMin] [expr {$y_min - $step - $dy}] \
+          [expr {$y_max - $y}] [$bbox xMin] [expr {$y_max + $step}]] {
+        set centre_x [expr {$new_x + $dx / 2}]
+        set centre_y [expr {$new_y + $dy / 2}]
+        if {[in_cleared $centre_x $centre_y] || $centre_x >= $::strip_east} continue
+        lappend moves [list $cost $new_x $new_y]
+      }
+    }
+    if {![llength $moves]} {
+      error "no way out of the row-less ground for [$inst getName]"
     }
     lassign [lindex [lsort -integer -index 0 $moves] 0] -> new_x new_y
     $inst setLocation $new_x $new_y
