@@ -15,6 +15,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 # hold repair that followed may have added more.
 source $::env(FLOW_DIR)/mlse_monitor/keepout.tcl
 puts "route: [detour_keepout_nets keepout_route_detour] nets detoured around the keep-out"
+# a detour buffer at an east corner stands in the strip, which has no rows
+puts "route: [move_out_of_keepout] cells moved out of the keep-out and the strip"
 detailed_placement
 global_connect
 estimate_parasitics -placement
