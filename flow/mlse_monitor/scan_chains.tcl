@@ -37,64 +37,9 @@ proc snake_order {flops row_height} {
   return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
-# The clock gate that drives a flop, through the buffers between them, or ""
-# for a flop on the ungated tree.
-proc clock_gate_of {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL"} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL"} break
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      return [$driver getName]
-    }
-    if {![string match BUF* $master]} break
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
-
-# A chain that snaked through the band regardless of the clock gates stepped
-# between branches of the tree clocked up to 580 ps apart, and its shift paths
-# took 3,000 of the 4,575 hold buffers of the tree stage, 1,420 of them at the
-# keep-out's east corners, where the global route then overflowed. The flops
-# of each clock gate therefore follow one another, in a snake of their own,
-# and the gates' groups follow the snake of their centres, so that a chain
-# changes branch only once a group.
-proc grouped_order {flops row_height} {
-  set groups [dict create]
-  foreach flop $flops {
-    dict lappend groups [clock_gate_of $flop] $flop
-  }
-  set keyed {}
-  dict for {gate members} $groups {
-    set sum_x 0
-    set sum_y 0
-    foreach flop $members {
-      set box [$flop getBBox]
-      incr sum_x [$box xMin]
-      incr sum_y [$box yMin]
-    }
-    set count [llength $members]
-    set row [expr {($sum_y / $count) / $row_height}]
-    set x [expr {$sum_x / $count}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $members]
-  }
-  set order {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend order {*}[snake_order [lindex $item 2] $row_height]
-  }
-  return $order
-}
-
 # Chain 0 holds the AXI domain and chains 1 to 3 split the core domain, so
 # that no chain crosses between the two clock trees and none needs a lockup
-# latch.
+# latch. Each chain snakes through the band in rows of 5 um.
 set axi_flops {}
 set core_flops {}
 set clock_ports {}
@@ -112,9 +57,9 @@ foreach inst [$block getInsts] {
 }
 
 set row_height [expr {5 * $dbu}]
-set core_flops [grouped_order $core_flops $row_height]
+set core_flops [snake_order $core_flops $row_height]
 set core_length [expr {([llength $core_flops] + 2) / 3}]
-set chains [list [grouped_order $axi_flops $row_height]]
+set chains [list [snake_order $axi_flops $row_height]]
 for {set first 0} {$first < [llength $core_flops]} {incr first $core_length} {
   lappend chains [lrange $core_flops $first [expr {$first + $core_length - 1}]]
 }
