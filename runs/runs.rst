@@ -381,6 +381,196 @@ area over the core.
      - 445 (304 gcells reported)
      - not routed
      - as C6
+   * - J1
+     - N1, stages of d8f56e9
+     - ``mlse_monitor``
+     - global router alone on the placement, 15 extra iterations
+     - not timed
+     - not timed
+     - not timed
+     - 687 (506 gcells reported)
+     - not routed
+     - as N1
+   * - P1
+     - J1 with the partition pins moved into one window
+     - ``mlse_monitor``
+     - as J1
+     - not timed
+     - not timed
+     - not timed
+     - 1,697 (1,216 gcells reported)
+     - not routed
+     - as N1
+   * - P4
+     - J1 with each lane's register-file slice held north or south of the keep-out
+     - ``mlse_monitor``
+     - as J1
+     - not timed
+     - not timed
+     - not timed
+     - 1,850 (1,258 gcells reported)
+     - not routed
+     - as N1
+   * - P5
+     - P4 with the readout engine held west of the keep-out
+     - ``mlse_monitor``
+     - global placement diverged (GPL-0305)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not routed
+     - not placed
+   * - P6
+     - J1 with partial blockages at the keep-out's east corners
+     - ``mlse_monitor``
+     - legalization failed (DPL-0033)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not routed
+     - not placed
+   * - P7
+     - J1 with east-corner detours costing 150 um more (33e6166)
+     - ``mlse_monitor``
+     - as J1
+     - not timed
+     - not timed
+     - not timed
+     - 295 (215 gcells reported)
+     - not routed
+     - as N1
+   * - P8
+     - P7 with blockages over the strip's mouths
+     - ``mlse_monitor``
+     - legalization failed (DPL-0033)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not routed
+     - not placed
+   * - P9
+     - P7 with no rows in the strip nor its mouths (f749560)
+     - ``mlse_monitor``
+     - as J1, converged in 7.4 minutes
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not routed
+     - as N1
+   * - R1 (top)
+     - N1's tree, route stage with overflow allowed, 25 extra iterations
+     - ``mlse_monitor``
+     - global route, repair stopped after an hour
+     - -1,414.8 before repair
+     - not timed
+     - -969.5 before repair
+     - 220 (171 gcells reported)
+     - not routed
+     - as N1
+   * - S5
+     - RTL 91c109d, lane stages 24a2641, clean checkout of 9872fbc on a new machine
+     - ``mlse_lane``
+     - full sign-off, SIGNOFF OPEN on mutants
+     - +43.0
+     - 0
+     - +7.5
+     - 0
+     - clean
+     - as S3
+   * - T6
+     - RTL 91c109d, stages 9872fbc, clean checkout, lane views of S5
+     - ``mlse_monitor``
+     - placement
+     - -158.6 (ideal clocks)
+     - -2,731.3
+     - +41.9
+     - not run
+     - not routed
+     - 151,358 with the partitions, 71%
+   * - C7 (top)
+     - T6
+     - ``mlse_monitor``
+     - clock trees and repair, 4,575 hold buffers
+     - -199.6
+     - -1,000.9
+     - -10.9
+     - not run
+     - not routed
+     - 152,401 with the partitions, 72%
+   * - R2 (top)
+     - C7
+     - ``mlse_monitor``
+     - route stage: global route stopped on overflow after 25 extra iterations (1 h 29 min)
+     - not timed
+     - not timed
+     - not timed
+     - 584 (448 gcells reported)
+     - not routed
+     - as C7
+   * - J2
+     - T6's placement
+     - ``mlse_monitor``
+     - global router alone, three extra iterations
+     - not timed
+     - not timed
+     - not timed
+     - 1,924
+     - not routed
+     - as T6
+   * - J3
+     - C7 before balancing and repair
+     - ``mlse_monitor``
+     - as J2
+     - not timed
+     - not timed
+     - not timed
+     - 2,427
+     - not routed
+     - as T6
+   * - J4
+     - C7
+     - ``mlse_monitor``
+     - as J2
+     - not timed
+     - not timed
+     - not timed
+     - 4,614
+     - not routed
+     - as C7
+   * - K1
+     - T6 with chains grouped by clock gate (f7cad91)
+     - ``mlse_monitor``
+     - tree and repair, judged as J2
+     - -189.3
+     - -1,311.2
+     - -10.2
+     - 19,125
+     - not routed
+     - as C7
+   * - K3
+     - C7 with chains reordered after the tree, latest clock first in windows of 8
+     - ``mlse_monitor``
+     - tree and repair, judged as J2
+     - not timed
+     - not timed
+     - not timed
+     - 4,483
+     - not routed
+     - as C7
+   * - K4
+     - C7 with chains reordered after the tree by leaf net
+     - ``mlse_monitor``
+     - tree and repair, judged as J2
+     - -201.7
+     - -1,024.3
+     - -10.7
+     - 6,931
+     - not routed
+     - as C7
 
 Synthesis cell counts against the requirements' estimates: the lane 47,148
 against 26,000 (commit 9550848), the top's own logic 17,771 against 14,000
@@ -390,5 +580,6 @@ Records: ``lane_floorplan_drop.rst`` (the drop run and the rows beside the
 macros), ``lane_place.rst`` (L1 and L2), ``lane_clock_tree.rst`` (C1 to C4), ``lane_route.rst`` (R1 to R4),
 ``lane_signoff.rst`` (S1), ``lane_second_pass.rst`` (L3 to S3), ``top_floorplan_place.rst`` (T1),
 ``top_clock_tree.rst`` (C1 to C5 of the top), ``top_route.rst`` (G1 to G4, T2 and T3),
-``top_second_pass.rst`` (S4, T4 to G8, F1 to F3, N1). R3's slack is the flow's own, with ``scan_en``
+``top_second_pass.rst`` (S4, T4 to G8, F1 to F3, N1), ``top_third_pass.rst`` (J1, P1 to P9, R1 of
+the top), ``top_fourth_pass.rst`` (S5, T6, C7 and R2 of the top, J2 to J4, K1 to K4). R3's slack is the flow's own, with ``scan_en``
 free and in-session extraction, and reads hold 35 ps worse than sign-off's.

@@ -15,45 +15,48 @@ macros.
 The design is **not signed off**. The lane partition is routed, streamed to
 GDS and has its hand-off views; its full sign-off run passes every check but
 the mutant bar, which stays open because the sign-off command's bounded
-proof leaves five survivors undecided (listed in `signoff/pending`). A
-rebuild of the lane from a clean checkout (run S4) gave the same figures as
-S3 to the last digit. The top level is placed and has its clock trees, but
-its global routing does not yet converge at the kit's usual layer
-adjustment, so it has no detailed route, GDS or sign-off run
-(`runs/top_second_pass.rst`).
+proof leaves five survivors undecided (listed in `signoff/pending`). Two
+rebuilds of the lane from a clean checkout (S4, and S5 on a new machine)
+gave the same figures as S3 to the last digit. The top level is placed and
+has its clock trees, and its placement alone converges in global routing at
+the kit's usual layer adjustment (P9), but once the trees and their repair
+are in, the global route keeps an overflow at the keep-out's east corners
+(584 after 25 extra iterations in R2), so the top has no detailed route,
+GDS or sign-off run (`runs/top_fourth_pass.rst`).
 
 ## Targets and results
 
 Each figure names the run that gave it; the runs are listed in
 [runs/runs.rst](runs/runs.rst) with their commits. S3 is the lane's full
 sign-off run (stages of commit 24a2641) and S4 its rebuild from a clean
-checkout, L3 the lane's placement in the same pass, T5 and "top C6" the
-top's placement and clock tree run of the release rebuild (commit 42fecdc),
-G7 the top's best global route (no layer adjustment), T1 the top's first
-placement (commit 68258b4), and "bench" the sign-off command's bench check
-of both levels in CI.
+checkout, S5 its rebuild and sign-off run on a new machine (commit 9872fbc),
+L3 the lane's placement in the same pass as S3, T6 and "top C7" the top's
+placement and clock tree run of the release rebuild of commit 9872fbc, R2 its
+route stage, G7 the top's best global route of an earlier pass (no layer
+adjustment), T1 the top's first placement (commit 68258b4), and "bench" the
+sign-off command's bench check of both levels in CI.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | lane +43.0 ps after routing; top -4.1 ps on global routes (G7), -168.4 ps after its clock tree and hold repair (top C6), on estimated parasitics (open) | S3, S4, G7, top C6 |
-| Hold at FF | met | lane +7.5 ps (worst of all corners); top +3.2 ps on global routes (G7), -2.0 ps after its clock tree (top C6) (open) | S3, S4, G7, top C6 |
+| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | lane +43.0 ps after routing; top -199.6 ps after its clock trees and repair, on estimated parasitics (open; -4.1 ps on the unadjusted global routes of G7) | S3, S4, S5, top C7, G7 |
+| Hold at FF | met | lane +7.5 ps (worst of all corners); top -10.9 ps after its clock trees (open) | S3, S4, S5, top C7 |
 | Uncertainty | 35 ps setup, 8 ps hold | in every SDC; sign-off's sdc check passes | S3, CI |
 | Lane port delays | 440 ps | in the top's SDC; early sign-off passes | CI |
 | AXI and `irq` delays | 1.25 ns against the AXI clock | in the top's SDC; early sign-off passes | CI |
-| Modes | functional and scan shift | both signed off at the lane; top timed after its clock tree | S3, top C6 |
+| Modes | functional and scan shift | both signed off at the lane; top timed after its clock tree | S3, S5, top C7 |
 | SLVT share | at most 32% | lane 18.3% of placed instances, top 9.8% | L3, T1 |
 | Starting utilization, partition | 50% | 50.0% | L3 |
 | Channels between partitions | at most 10 um | 9.99 um between rows, 9.98 um between columns | `make top-check-floorplan` |
 | Keep-out | about 5% of the outline | 103.73 um square, 5.00% | `make top-check-floorplan` |
-| Static drop, partition | 1% (its share of 3%) | 0.82% | S3, S4 |
-| Static drop, top | 2% (its share of 3%) | 1.23% on the floorplan grid with the bump model, planned power (estimate) | top drop stage of N1 |
+| Static drop, partition | 1% (its share of 3%) | 0.82% | S3, S4, S5 |
+| Static drop, top | 2% (its share of 3%) | 1.23% on the floorplan grid with the bump model, planned power (estimate) | top drop stage of N1 and T6 |
 | Updates a lane a cycle | 4 | 4.0 at both levels | bench |
 | Dropped updates | 0 | 0 | bench |
 | Update latency after the survivor exit | at most 6 cycles | 4 | `tests/lane_latency.sh` |
 | Withdrawn macro in any netlist | none | none | `make check-withdrawn` |
-| Scan shift through every chain | every chain flushes | lane 8 of 8 on the final netlist of S3; top 36 of 36 on its placed netlist (T5) | `tests/scan_shift.sh` |
+| Scan shift through every chain | every chain flushes | lane 8 of 8 on the final netlists of S3 and S5; top 36 of 36 on its placed netlist (T5) | `tests/scan_shift.sh` |
 | Flat timing across the hierarchy | met | not run: the top has no final netlist | open |
-| DRC, LVS of the lane | clean | clean, no marker beyond a stock block's | S3, S4 |
+| DRC, LVS of the lane | clean | clean, no marker beyond a stock block's | S3, S4, S5 |
 | Lane size | about 26,000 cells | 47,148 synthesized; planned size corrected to 48,000 | L3 |
 | Top size | about 14,000 cells | 17,771 synthesized | T1 |
 | Outline | 3:1 | 803.58 x 267.86 um, 215,247 um2 | `make top-check-floorplan` |
@@ -82,23 +85,26 @@ Open:
 
 - the lane's mutant bar (25 of 30 caught, bar 26), a row of the command's
   own in `signoff/pending`;
-- the top's global routing at the kit's layer adjustment: after
-  the placement fixes of this pass it converges with no adjustment (G5 to
-  G7), but the detailed route of G6 then left 46,206 markers on M2 to M4; at
-  0.25 it still overflows south of the keep-out's south-east corner, where
-  lane 2's read data pins face the strip and the nets to columns 1 to 3
-  turn east onto M6 (`runs/top_second_pass.rst`, G8 and F1; 0.10 on M6
-  and M7, now in the flow, cut the overflow from 3,274 to 1,231 in F2, and
-  with M8 straps of 0.6 um in place of 1.8 um, now in the flow, N1 left
-  803, routed without timing data, with the top's floorplan drop at 1.23%;
-  25 extra iterations on the 1.8 um straps left 445 in F3); everything
-  after it (detailed routing, the post-route repair stage, GDS, hand-off
-  views and the top's sign-off run) has not run on the top;
-- the top's setup at SS: -4.1 ps on the global routes of G7, after the
-  registers that drive the partitions' capture controls and read requests
-  were placed beside their pins, but -168.4 ps after the tree's hold repair
-  in the release rebuild (C6), on the partitions' `rd_valid` paths to the
-  readout engine;
+- the top's global routing after its clock trees. With 0.25 kept back on
+  M2 to M5 and 0.10 on M6 and M7, the placement alone now converges (P9 in
+  `runs/top_third_pass.rst`: east-corner detours of the keep-out cost
+  150 um more, and the strip beside the keep-out has no rows nor cells),
+  but the route stage of the release rebuild kept an overflow of 584 on
+  448 gcells after 25 extra iterations (R2), all within 40 um of the
+  keep-out's east corners. Judged at three extra iterations, the
+  placement leaves 1,924, the trees 2,427 and the trees with their repair
+  4,614 (J2 to J4); the tree stage's hold repair puts 3,000 of its 4,575
+  buffers on scan shift paths; chain orders that cut those buffers to a
+  tenth lengthened the wire and raised the judged overflow (K1 to K4,
+  `runs/top_fourth_pass.rst`). The route
+  stage stops on any overflow, so detailed routing, the post-route repair
+  stage, GDS, hand-off views and the top's sign-off run have not run on
+  the top;
+- the top's setup at SS: -199.6 ps after the trees and their repair (C7),
+  on the path from a partition's `rd_valid` to the readout engine, and
+  -158.6 ps at placement with ideal clocks (T6), on the result store's read
+  word, whose select crosses the band by two detours round the keep-out;
+  hold at FF -10.9 ps after the trees;
 - flat timing across the hierarchy and the scan shift simulation of the
   top's final netlist, which need the routed top;
 - the model check of a 1+0.9D target whose rounding gives two symbol pairs
