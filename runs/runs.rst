@@ -571,6 +571,46 @@ area over the core.
      - 6,931
      - not routed
      - as C7
+   * - T7
+     - T6 at a target density of 0.2, four threads
+     - ``mlse_monitor``
+     - placement
+     - -256.8 (ideal clocks)
+     - -6,516.5
+     - +41.4
+     - not run
+     - not routed
+     - 151,358 with the partitions, 71%
+   * - C8 (top)
+     - T7
+     - ``mlse_monitor``
+     - clock trees and repair, 4,389 hold buffers
+     - -407.2
+     - -20,698.7
+     - -14.1
+     - not run
+     - not routed
+     - 152,448 with the partitions, 72%
+   * - J5
+     - C8
+     - ``mlse_monitor``
+     - as J2
+     - not timed
+     - not timed
+     - not timed
+     - 715
+     - not routed
+     - as C8
+   * - R3 (top)
+     - C8
+     - ``mlse_monitor``
+     - route stage: global route converged in 10 extra iterations, setup repair on it
+     - -721.7 after setup repair (-792.9 before)
+     - not read
+     - -61.5 before repair
+     - 0
+     - not routed
+     - as C8
 
 Synthesis cell counts against the requirements' estimates: the lane 47,148
 against 26,000 (commit 9550848), the top's own logic 17,771 against 14,000
@@ -581,5 +621,5 @@ macros), ``lane_place.rst`` (L1 and L2), ``lane_clock_tree.rst`` (C1 to C4), ``l
 ``lane_signoff.rst`` (S1), ``lane_second_pass.rst`` (L3 to S3), ``top_floorplan_place.rst`` (T1),
 ``top_clock_tree.rst`` (C1 to C5 of the top), ``top_route.rst`` (G1 to G4, T2 and T3),
 ``top_second_pass.rst`` (S4, T4 to G8, F1 to F3, N1), ``top_third_pass.rst`` (J1, P1 to P9, R1 of
-the top), ``top_fourth_pass.rst`` (S5, T6, C7 and R2 of the top, J2 to J4, K1 to K4). R3's slack is the flow's own, with ``scan_en``
+the top), ``top_fourth_pass.rst`` (S5, T6, C7 and R2 of the top, J2 to J5, K1 to K4, T7, C8 and R3 of the top). The lane's R3 slack is the flow's own, with ``scan_en``
 free and in-session extraction, and reads hold 35 ps worse than sign-off's.

@@ -119,5 +119,41 @@ extra wire as costing more overflow than the buffers saved, and K3 gained
 3%. None of the four is in the flow, and the scripts of K2 to K4 are not
 kept.
 
-Open after this pass: the global route after the tree, and so everything
-from detailed routing on at the top.
+A lower placement density
+-------------------------
+
+The band holds about a seventh of its area in cells, and the placement's
+target density of 0.3 let the placer pack the corners that the partitions
+pull on. T7 placed T6's netlist at a target density of 0.2 (a command-line
+setting, four threads; the flow keeps 0.3):
+
+- placement T7: setup -256.8 ps with ideal clocks (``lane_ready[7]`` and
+  the result store's read word), hold +41.4 ps;
+- trees and repair C8: setup -407.2 ps on the readout engine's
+  ``return_data``, hold -14.1 ps, 4,389 hold buffers;
+- judged as J4 (J5): overflow 715 after three extra iterations, against
+  4,614, wire length 1.241 m;
+- route stage R3: the global route converged, no overflow after 10 extra
+  iterations in 9 minutes 46 seconds, wire length 1.252 m::
+
+      M2             1681834        479205           28.49%             0 /  0 /  0
+      M3             1940851        572893           29.52%             0 /  0 /  0
+      M6             2702435        207976            7.70%             0 /  0 /  0
+      Total         14179370       2013601           14.20%             0 /  0 /  0
+
+  On those routes, before repair, setup read -792.9 ps and hold -61.5 ps.
+  Setup repair ended at -721.7 ps (RSZ-0062), on the clock gating checks
+  of the schedulers' clock gates, whose ``SE`` comes from ``scan_en``: the
+  flow's constraints leave ``scan_en`` free so that shift paths get hold
+  repair, which also times its tree against the functional clock, while
+  sign-off holds it constant in the functional mode and times it against
+  the shift clock in the shift mode.
+
+So the lower density is what lets the global route after the trees
+converge, and timing is then the limit. It is not yet in the flow, since
+the route stage would still stop, on timing instead of overflow.
+
+Open after this pass: the global route after the tree at the flow's
+density, the readout paths' setup at the lower one, and the flow
+constraints' timing of ``scan_en`` against the functional clock; and so
+everything from detailed routing on at the top.

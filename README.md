@@ -96,10 +96,15 @@ Open:
   4,614 (J2 to J4); the tree stage's hold repair puts 3,000 of its 4,575
   buffers on scan shift paths; chain orders that cut those buffers to a
   tenth lengthened the wire and raised the judged overflow (K1 to K4,
-  `runs/top_fourth_pass.rst`). The route
-  stage stops on any overflow, so detailed routing, the post-route repair
-  stage, GDS, hand-off views and the top's sign-off run have not run on
-  the top;
+  `runs/top_fourth_pass.rst`). At a placement density of 0.2 in place of
+  the flow's 0.3, the global route after the trees converged in 10 extra
+  iterations (R3), but setup on those routes then stayed at -721.7 ps after
+  repair, on the clock gating checks that `scan_en` reaches, which the
+  flow's constraints time against the functional clock, so the lower
+  density is not yet in the flow. The route stage stops on any overflow
+  and on timing far from closure, so detailed routing, the post-route
+  repair stage, GDS, hand-off views and the top's sign-off run have not
+  run on the top;
 - the top's setup at SS: -199.6 ps after the trees and their repair (C7),
   on the path from a partition's `rd_valid` to the readout engine, and
   -158.6 ps at placement with ideal clocks (T6), on the result store's read
