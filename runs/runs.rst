@@ -604,10 +604,10 @@ area over the core.
    * - R3 (top)
      - C8
      - ``mlse_monitor``
-     - route stage: global route converged in 10 extra iterations, setup repair on it
-     - -721.7 after setup repair (-792.9 before)
-     - not read
-     - -61.5 before repair
+     - route stage: global route converged in 10 extra iterations, stopped on timing after repair
+     - -768.5 (-792.9 before repair)
+     - -878,552.5
+     - -40.8 (-61.5 before repair)
      - 0
      - not routed
      - as C8

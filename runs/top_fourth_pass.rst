@@ -147,13 +147,19 @@ setting, four threads; the flow keeps 0.3):
   flow's constraints leave ``scan_en`` free so that shift paths get hold
   repair, which also times its tree against the functional clock, while
   sign-off holds it constant in the functional mode and times it against
-  the shift clock in the shift mode.
+  the shift clock in the shift mode. After hold repair and the
+  incremental route, the stage read setup -768.5 ps and hold -40.8 ps and
+  stopped on its timing check (2,218 s). The worst path read runs from the
+  ``scan_en`` port through 70 or so ``load_slew`` buffers in a row, each
+  driving two loads, that slew repair had built on the scan enable's net:
+  a chain, not a tree, about 1 ns long.
 
 So the lower density is what lets the global route after the trees
 converge, and timing is then the limit. It is not yet in the flow, since
 the route stage would still stop, on timing instead of overflow.
 
 Open after this pass: the global route after the tree at the flow's
-density, the readout paths' setup at the lower one, and the flow
-constraints' timing of ``scan_en`` against the functional clock; and so
+density, the readout paths' setup at the lower one, the scan enable's
+buffer chain and the flow constraints' timing of ``scan_en`` against the
+functional clock; and so
 everything from detailed routing on at the top.

@@ -99,9 +99,10 @@ Open:
   `runs/top_fourth_pass.rst`). At a placement density of 0.2 in place of
   the flow's 0.3, the global route after the trees converged in 10 extra
   iterations (R3), but setup on those routes then stayed at -721.7 ps after
-  repair, on the clock gating checks that `scan_en` reaches, which the
-  flow's constraints time against the functional clock, so the lower
-  density is not yet in the flow. The route stage stops on any overflow
+  repair, on the clock gating checks that `scan_en` reaches through a
+  chain of about 70 slew-repair buffers, which the flow's constraints time
+  against the functional clock, so the lower density is not yet in the
+  flow. The route stage stops on any overflow
   and on timing far from closure, so detailed routing, the post-route
   repair stage, GDS, hand-off views and the top's sign-off run have not
   run on the top;
