@@ -98,10 +98,10 @@ Open:
   tenth lengthened the wire and raised the judged overflow (K1 to K4,
   `runs/top_fourth_pass.rst`). At a placement density of 0.2 in place of
   the flow's 0.3, the global route after the trees converged in 10 extra
-  iterations (R3), but setup on those routes then stayed at -721.7 ps after
-  repair, on the clock gating checks that `scan_en` reaches through a
-  chain of about 70 slew-repair buffers, which the flow's constraints time
-  against the functional clock, so the lower density is not yet in the
+  iterations (R3), but setup on those routes was still -768.5 ps after
+  repair, on paths from `scan_en`, which reaches its loads through a
+  chain of about 70 slew-repair buffers and which the flow's constraints
+  time against the functional clock, so the lower density is not yet in the
   flow. The route stage stops on any overflow
   and on timing far from closure, so detailed routing, the post-route
   repair stage, GDS, hand-off views and the top's sign-off run have not
