@@ -64,11 +64,13 @@ top-drop: top-floorplan
 # The band holds about a seventh of its area in cells, so a low target
 # density spreads them away from the east edge that the six far partitions
 # pull on. At 0.35, bins of 20 um north-east of the keep-out held up to 60%.
-TOP_PLACE_ENV = SDC_FILE=constraints/mlse_monitor/flow.sdc PLACE_DENSITY=0.3
+# At 0.3 the global route after the trees kept an overflow of 584 at the
+# keep-out's east corners (R2); at 0.2 it converged (R3).
+TOP_PLACE_ENV = SDC_FILE=constraints/mlse_monitor/flow.sdc PLACE_DENSITY=0.2
 
 .PHONY: top-place
 top-place: top-drop
-	@$(STAGE) 3_place $(TOP_DIR) flow/mlse_monitor/place.tcl flow/mlse_monitor/scan_chains.tcl \
+	@$(STAGE) 3_place $(TOP_DIR) flow/mlse_monitor/place.tcl flow/mlse_monitor/scan_chains.tcl flow/mlse_monitor/fanout_tree.tcl \
 	  flow/mlse_monitor/keepout.tcl flow/mlse_monitor/strip.tcl flow/mlse_monitor/interface.tcl $(TOP_DIR)/2_2_pdn.odb "$(TOP_PLACE_ENV)" \
 	  $(TOP_VIEWS)/mlse_lane_SS.lib constraints/mlse_monitor/func.sdc constraints/mlse_monitor/flow.sdc \
 	  -- env $(TOP_ENV) $(TOP_PLACE_ENV) $(OPENROAD) flow/mlse_monitor/place.tcl

@@ -14,3 +14,14 @@ set_false_path -from [get_ports test_mode]
 # The partition's view sets no slew limit on its pins, so the long nets into
 # the far columns are held to the library's limit here.
 set_max_transition 320 [current_design]
+
+# With the test mode free, each reset pin also reaches every register of its
+# domain through its synchronizer's bypass. That path exists only in test
+# mode, where the shift constraints bound it to one scan period, so the flow
+# bounds it so too, and keeps the functional bound on the synchronizers'
+# clears.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_n s_axi_aresetn}]
+set_max_delay -ignore_clock_latency 1250 -from [get_ports rst_n] \
+  -to [get_pins {u_core_reset_sync.stage*/RESETN}]
+set_max_delay -ignore_clock_latency 2500 -from [get_ports s_axi_aresetn] \
+  -to [get_pins {u_axi_reset_sync.stage*/RESETN}]

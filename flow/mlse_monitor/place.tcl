@@ -73,6 +73,8 @@ set moved [place_interface_registers {^(cap_clear|cap_enable|cap_stop|rd_req)$} 
 puts "place: [llength $moved] registers placed beside their partition pins"
 
 source $::env(FLOW_DIR)/mlse_monitor/scan_chains.tcl
+source $::env(FLOW_DIR)/mlse_monitor/fanout_tree.tcl
+build_fanout_tree scan_en BUFx12f_ASAP7_75t_R 24 scan_en_tree
 
 # Repair would buffer nets on straight lines through the keep-out, so each
 # net that crosses it is first given a detour buffer at a corner.
