@@ -326,7 +326,7 @@ proc delay_loads {loads count prefix location} {
     $delayed setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $delayed
-    $buffer setLocation $x [expr {$y - $index * $::dbu}]
+    $buffer setLocation $x [expr {max($y - $index * $::dbu, [[$block getCoreArea] yMin])}]
     $buffer setPlacementStatus PLACED
     set net $delayed
     incr ::delay_index
@@ -479,10 +479,69 @@ tee -quiet -append -file $before_report {report_checks -path_delay min -scenes f
 tee -quiet -append -file $before_report \
   {report_checks -path_delay max -scenes slow -to u_lane7/rst_n -format full_clock_expanded -fields {fanout cap slew} -digits 1}
 
+# Useful skew. A register whose inputs miss setup while its outputs have
+# slack to spare is clocked later, by a chain of the delay buffers above
+# between its leaf net and its clock pin, by the smaller of its miss and its
+# outputs' slack less a margin. The readout's capture of the partitions'
+# returned words and the result store's read word have most of a period
+# after them (+833 ps at the read word's output at placement T8), and long
+# wires around the keep-out before them. Registers with the same leaf net
+# and delay share one chain. It runs after slew repair: ahead of it, the
+# unrepaired slews had 1,135 registers ask for 2,273 buffers.
+proc skew_registers {margin max_count} {
+  set groups [dict create]
+  foreach clock {clk axi_clk} {
+    foreach pin [register_clock_pins $clock] {
+      set cell [get_cells -of_objects $pin]
+      set input_slack 1e30
+      set output_slack 1e30
+      foreach data [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_full_name $data] eq [get_full_name $pin]} continue
+        set slack [get_property $data slack_max]
+        if {[string is double -strict $slack] && $slack < $input_slack} {
+          set input_slack $slack
+        }
+      }
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        set slack [get_property $output slack_max]
+        if {[string is double -strict $slack] && $slack < $output_slack} {
+          set output_slack $slack
+        }
+      }
+      if {$input_slack >= 0 || $output_slack >= 1e29} continue
+      set gain [expr {min(-$input_slack, $output_slack - $margin)}]
+      set count [expr {min($max_count, int($gain / $::buffer_delay))}]
+      if {$count < 1} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend groups [list [[$iterm getNet] getName] $count] $iterm
+    }
+  }
+  set registers 0
+  set buffers 0
+  dict for {key loads} $groups {
+    lassign $key net count
+    delay_loads $loads $count ${net}_skew [[[lindex $loads 0] getInst] getLocation]
+    incr registers [llength $loads]
+    incr buffers $count
+  }
+  return [list $registers $buffers]
+}
+
 # repair after the tree
 # The partitions' pins have no slew limit in their view, so long wires into
 # them are buffered by length.
 repair_design -max_wire_length 150
+set skew_report [open $report_dir/cts_skew.txt w]
+for {set round 0} {$round < 2} {incr round} {
+  lassign [skew_registers 60.0 16] registers buffers
+  estimate_parasitics -placement
+  puts $skew_report [format "round %d: %d registers clocked later by %d buffers, setup %.1f ps" \
+    $round $registers $buffers [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+}
+close $skew_report
+puts "cts: [move_out_of_keepout] skew buffers moved out of the keep-out and the strip"
+detailed_placement
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10 -skip_buffer_removal
 repair_timing -hold -hold_margin 5 -max_buffer_percent 60
 
