@@ -67,8 +67,13 @@ repair_design -max_wire_length 150
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 5 -skip_buffer_removal
 }
+# Hold repair reads the placement estimate: on the global routes each of
+# its buffers rerouted the design's dirty nets before the next, and R5's hold
+# repair of 832 endpoints was still running after 40 minutes. The routes
+# are brought up to date once, below, and hold is read again on them.
+estimate_parasitics -placement
 if {[sta::worst_slack_cmd min] < 0} {
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 60
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 60
 }
 move_out_of_keepout
 detailed_placement
