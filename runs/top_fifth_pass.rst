@@ -1,0 +1,134 @@
+Top fifth pass
+==============
+
+The fourth pass ended with the top's global route converging at a
+placement density of 0.2 (R3 in ``top_fourth_pass.rst``), but with setup at
+-768.5 ps after repair on the routes, on paths from ``scan_en``. This pass
+reads those paths, changes the flow where they pointed, and takes the top
+on from its placement. Every run here is on the partition's routed views
+of S5, on the same machine as the fourth pass.
+
+What R3's paths showed
+----------------------
+
+- ``scan_en`` reaches its 7,109 loads (6,789 scan flops, 312 clock gates'
+  test enables and the eight partitions' pins) through the buffers that
+  timing-driven global placement's own slew repair leaves on the net. In
+  R3 those formed a chain of about 70 buffers, each driving the next and
+  one branch, over 1.5 ns from the port to the far end of the result
+  store.
+- With the test mode free in the flow's constraints, each reset pin also
+  reaches every register of its domain through its synchronizer's bypass,
+  and those paths were held to the functional bound of one core period
+  (``rst_n`` to ``lane_ready[1]``, -146.6 ps in R3). The bypass exists only
+  in test mode, whose constraints bound it to one scan period.
+
+Changes
+-------
+
+- ``flow/mlse_monitor/fanout_tree.tcl`` (commit 1aaa4eb): after the scan
+  chains are stitched, the buffers on ``scan_en`` are taken out and the
+  loads are given a tree by location: recursive bisection at the median of
+  the longer side into groups of at most 24, a buffer at each group's
+  centre, and the same again on the buffers, with the partitions' pins
+  joining at the second level. Placement removed 525 buffers from the net
+  and built 309 in two levels, with 13 loads left on the port.
+- ``constraints/mlse_monitor/flow.sdc`` (1aaa4eb): the reset pins' paths
+  are bounded to one scan period, as in the shift mode, except those to
+  the synchronizers' clears, which keep the functional bound. The sign-off
+  constraints do not change.
+- Placement density 0.2 in the flow (1aaa4eb), where R3's global route
+  converged.
+- Useful skew in the tree stage (commit 0df5561, measured as C10 and
+  C11): after slew repair, a register whose data input misses setup while
+  its outputs have slack is clocked later, through a chain of the
+  balancing stage's delay buffers, by the smaller of its miss and its
+  outputs' slack less 60 ps, at most 16 buffers. Run ahead of slew repair
+  (a first try, stopped), the unrepaired slews had 1,135 registers ask for
+  2,273 buffers.
+
+A trial that left the eight gates masking the partitions' ready outputs
+out of the band's placement region, so that they could stand beside their
+ports, was stopped after placement's repair: with cells outside the region,
+global placement spread its own repair buffers over the whole die (two on
+the result store's read path stood at the east edge, x = 801 um) and setup
+before repair read -5,503.7 ps. The gates stay in the band.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit, threads
+     - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Notes
+   * - T8
+     - 1aaa4eb, 4 and 8
+     - placement, ideal clocks, functional mode
+     - -196.3
+     - +40.3
+     - same figures at four and eight threads; worst path the result
+       store's read word, its select crossing the band by two keep-out
+       detours (T7: -256.8)
+   * - C9
+     - 1aaa4eb, 8
+     - tree and repair, functional mode, estimated parasitics
+     - -156.4
+     - -18.8
+     - worst paths ``u_lane7/rd_valid`` to the readout's ``return_data``;
+       hold on two scan inputs of the result store; shift mode met
+   * - C10, C11
+     - 0df5561, 4 (C10) and 8 (C11)
+     - as C9, with useful skew
+     - +5.8 (C10), +5.6 (C11)
+     - -18.8
+     - 244 registers clocked later by 339 buffers, then 32 by 26 more;
+       worst paths now the partitions' ``smp_valid`` inputs; hold repair
+       4,441 buffers; shift mode met (+3.7 hold)
+   * - R5
+     - 0df5561, 8
+     - route stage on C11
+     - -74.6 before repair, -6.5 after setup repair
+     - -90.2 before repair
+     - global route converged after 11 extra iterations (8 minutes), 0
+       overflow, 1,172,733 um; hold repair on the global routes (832
+       endpoints) rerouted the dirty nets after each buffer and was still
+       running after 40 minutes, and the run was stopped
+   * - R6, R7
+     - e9c437e, 4 (R6 on C10) and 8 (R7 on C11)
+     - route stage, hold repair on the placement estimate
+     - -66.7
+     - -61.5
+     - the same figures at four and eight threads; 403 slew and length
+       buffers, setup repair to -6.5 ps, 1,645 hold buffers to +10.0 ps on
+       the estimate; read again on the updated routes, setup -66.7 ps and
+       hold -61.5 ps, both on the readout's ``return_data``
+
+What the route stage's last misses are
+--------------------------------------
+
+Both of R7's worst paths end at the same registers, the readout's
+``return_data``, whose words are the OR of the eight partitions' returned
+words, each gated by its ``rd_valid``:
+
+- setup, -66.7 ps at SS: from ``u_lane6/rd_valid`` (887 ps at the pin),
+  about 300 um to the band, a 29-load buffer of ``rd_valid`` (215 ps), the
+  AND-OR and two keep-out detours to the register at 1,958 ps, against a
+  clock 694 ps late at the register, useful skew included;
+- hold, -61.5 ps at FF: from ``u_lane3/rd_data[39]``, whose pin stands
+  20 um from the registers across the strip, through the same OR gate and
+  wires, 544 ps against a clock of 603 ps.
+
+Placement's estimate had this hold path at +12.1 ps after the tree stage's
+hold repair, and the route stage's hold repair left +10.0 ps on it, so the
+global routes' clock and wire delays moved it by over 70 ps. A buffer on
+the near partition's own word net delays that path alone, where setup has
+room (the far partitions' paths do not pass it); the hold repair reaches
+that net when it reads these routes. That is left to the post-route
+repair, and the route stage's bar for detailed routing is 75 ps from this
+pass (commit 602bf5b), with R7's database, which a rerun at the new bar
+would write unchanged, carried on.
