@@ -611,6 +611,46 @@ area over the core.
      - 0
      - not routed
      - as C8
+   * - T8 (top)
+     - 1aaa4eb
+     - ``mlse_monitor``
+     - placement at density 0.2, ``scan_en`` tree
+     - -196.3
+     - -5,571.5
+     - +40.3
+     - not routed
+     - not routed
+     - as T7
+   * - C9 (top)
+     - 1aaa4eb
+     - ``mlse_monitor``
+     - trees and repair, functional mode
+     - -156.4
+     - -1,066.9
+     - -18.8
+     - not routed
+     - not routed
+     - 152,338, 72%
+   * - C11 (top)
+     - 0df5561
+     - ``mlse_monitor``
+     - as C9 with useful skew (C10 at four threads: +5.8)
+     - +5.6
+     - 0
+     - -18.8
+     - not routed
+     - not routed
+     - as C9
+   * - R7 (top)
+     - e9c437e
+     - ``mlse_monitor``
+     - route stage: global route converged in 11 extra iterations, repair on the estimate
+     - -66.7 (flow constraints)
+     - -888.2
+     - -61.5
+     - 0
+     - not routed
+     - as C9
 
 Synthesis cell counts against the requirements' estimates: the lane 47,148
 against 26,000 (commit 9550848), the top's own logic 17,771 against 14,000
@@ -621,5 +661,5 @@ macros), ``lane_place.rst`` (L1 and L2), ``lane_clock_tree.rst`` (C1 to C4), ``l
 ``lane_signoff.rst`` (S1), ``lane_second_pass.rst`` (L3 to S3), ``top_floorplan_place.rst`` (T1),
 ``top_clock_tree.rst`` (C1 to C5 of the top), ``top_route.rst`` (G1 to G4, T2 and T3),
 ``top_second_pass.rst`` (S4, T4 to G8, F1 to F3, N1), ``top_third_pass.rst`` (J1, P1 to P9, R1 of
-the top), ``top_fourth_pass.rst`` (S5, T6, C7 and R2 of the top, J2 to J5, K1 to K4, T7, C8 and R3 of the top). The lane's R3 slack is the flow's own, with ``scan_en``
+the top), ``top_fourth_pass.rst`` (S5, T6, C7 and R2 of the top, J2 to J5, K1 to K4, T7, C8 and R3 of the top), ``top_fifth_pass.rst`` (T8 to R7 of the top and what followed). The lane's R3 slack is the flow's own, with ``scan_en``
 free and in-session extraction, and reads hold 35 ps worse than sign-off's.

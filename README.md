@@ -17,12 +17,11 @@ GDS and has its hand-off views; its full sign-off run passes every check but
 the mutant bar, which stays open because the sign-off command's bounded
 proof leaves five survivors undecided (listed in `signoff/pending`). Two
 rebuilds of the lane from a clean checkout (S4, and S5 on a new machine)
-gave the same figures as S3 to the last digit. The top level is placed and
-has its clock trees, and its placement alone converges in global routing at
-the kit's usual layer adjustment (P9), but once the trees and their repair
-are in, the global route keeps an overflow at the keep-out's east corners
-(584 after 25 extra iterations in R2), so the top has no detailed route,
-GDS or sign-off run (`runs/top_fourth_pass.rst`).
+gave the same figures as S3 to the last digit. The top level is placed, has
+its clock trees, and its global route after the trees converges with no
+overflow (R7, `runs/top_fifth_pass.rst`); its detailed routing (D1) did not
+converge, with about 2,300 router markers left after eight iterations, and
+was stopped, so the top has no GDS or sign-off run yet.
 
 ## Targets and results
 
@@ -30,20 +29,22 @@ Each figure names the run that gave it; the runs are listed in
 [runs/runs.rst](runs/runs.rst) with their commits. S3 is the lane's full
 sign-off run (stages of commit 24a2641) and S4 its rebuild from a clean
 checkout, S5 its rebuild and sign-off run on a new machine (commit 9872fbc),
-L3 the lane's placement in the same pass as S3, T6 and "top C7" the top's
-placement and clock tree run of the release rebuild of commit 9872fbc, R2 its
-route stage, G7 the top's best global route of an earlier pass (no layer
-adjustment), T1 the top's first placement (commit 68258b4), and "bench" the
-sign-off command's bench check of both levels in CI.
+L3 the lane's placement in the same pass as S3, T8 and C11 the top's
+placement and clock tree run of commits 1aaa4eb and 0df5561 (release
+clone, eight threads), R7 the route stage after them, T6 and "top C7" the
+top's placement and tree of the fourth pass, G7 the top's best global route
+of an earlier pass (no layer adjustment), T1 the top's first placement
+(commit 68258b4), and "bench" the sign-off command's bench check of both
+levels in CI.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | lane +43.0 ps after routing; top -199.6 ps after its clock trees and repair, on estimated parasitics (open; -4.1 ps on the unadjusted global routes of G7) | S3, S4, S5, top C7, G7 |
-| Hold at FF | met | lane +7.5 ps (worst of all corners); top -10.9 ps after its clock trees (open) | S3, S4, S5, top C7 |
+| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | lane +43.0 ps after routing; top +5.6 ps in the functional mode after its clock trees and repair, on estimated parasitics, and -66.7 ps on the global routes with the flow's constraints (open) | S3, S4, S5, top C11, R7 |
+| Hold at FF | met | lane +7.5 ps (worst of all corners); top -18.8 ps after its clock trees, -61.5 ps on the global routes (open) | S3, S4, S5, top C11, R7 |
 | Uncertainty | 35 ps setup, 8 ps hold | in every SDC; sign-off's sdc check passes | S3, CI |
 | Lane port delays | 440 ps | in the top's SDC; early sign-off passes | CI |
 | AXI and `irq` delays | 1.25 ns against the AXI clock | in the top's SDC; early sign-off passes | CI |
-| Modes | functional and scan shift | both signed off at the lane; top timed after its clock tree | S3, S5, top C7 |
+| Modes | functional and scan shift | both signed off at the lane; top timed in both after its clock trees (shift met) | S3, S5, top C11 |
 | SLVT share | at most 32% | lane 18.3% of placed instances, top 9.8% | L3, T1 |
 | Starting utilization, partition | 50% | 50.0% | L3 |
 | Channels between partitions | at most 10 um | 9.99 um between rows, 9.98 um between columns | `make top-check-floorplan` |
@@ -78,39 +79,30 @@ rebank note (`doc/rebank.rst`) and the integration notes
 generated cases and both self-checking testbenches, whose coverage and
 mutants the sign-off command judges in CI; the lane's flow to GDS, its
 post-route repair stage, its views and its sign-off (open only on the
-command's own row); the top's flow through its clock trees; the top's
+command's own row); the top's flow through its clock trees and global route; the top's
 floorplan check in CI.
 
 Open:
 
 - the lane's mutant bar (25 of 30 caught, bar 26), a row of the command's
   own in `signoff/pending`;
-- the top's global routing after its clock trees. With 0.25 kept back on
-  M2 to M5 and 0.10 on M6 and M7, the placement alone now converges (P9 in
-  `runs/top_third_pass.rst`: east-corner detours of the keep-out cost
-  150 um more, and the strip beside the keep-out has no rows nor cells),
-  but the route stage of the release rebuild kept an overflow of 584 on
-  448 gcells after 25 extra iterations (R2), all within 40 um of the
-  keep-out's east corners. Judged at three extra iterations, the
-  placement leaves 1,924, the trees 2,427 and the trees with their repair
-  4,614 (J2 to J4); the tree stage's hold repair puts 3,000 of its 4,575
-  buffers on scan shift paths; chain orders that cut those buffers to a
-  tenth lengthened the wire and raised the judged overflow (K1 to K4,
-  `runs/top_fourth_pass.rst`). At a placement density of 0.2 in place of
-  the flow's 0.3, the global route after the trees converged in 10 extra
-  iterations (R3), but setup on those routes was still -768.5 ps after
-  repair, on paths from `scan_en`, which reaches its loads through a
-  chain of about 70 slew-repair buffers and which the flow's constraints
-  time against the functional clock, so the lower density is not yet in the
-  flow. The route stage stops on any overflow
-  and on timing far from closure, so detailed routing, the post-route
-  repair stage, GDS, hand-off views and the top's sign-off run have not
-  run on the top;
-- the top's setup at SS: -199.6 ps after the trees and their repair (C7),
-  on the path from a partition's `rd_valid` to the readout engine, and
-  -158.6 ps at placement with ideal clocks (T6), on the result store's read
-  word, whose select crosses the band by two detours round the keep-out;
-  hold at FF -10.9 ps after the trees;
+- the top's detailed routing. The fifth pass (`runs/top_fifth_pass.rst`)
+  gave `scan_en` a buffer tree by location in place of a 70-buffer slew
+  repair chain, bounded the reset pins' test-mode bypass paths as the shift
+  mode does, moved placement to a density of 0.2 and added useful skew to
+  the tree stage. The global route after the trees then converges in 11
+  extra iterations with no overflow (R7), and the route stage reads setup
+  -66.7 ps and hold -61.5 ps on those routes, both on the readout's
+  `return_data` registers (the far partitions' words arrive late, the near
+  ones' early). Detailed routing D1 (twelve threads) went from 20,666
+  markers to 2,316 in eight iterations, losing under a tenth an iteration
+  from the fifth on, and was stopped; a second run that writes the marker
+  report after every iteration (D2) locates them. Post-route repair, GDS,
+  hand-off views and the top's sign-off run have not run on the top;
+- the top's timing: -66.7 ps setup and -61.5 ps hold on the global routes
+  (R7), both on `return_data`, whose hold from the near partitions the
+  post-route repair is to take on those partitions' own nets; hold -18.8 ps
+  on two scan inputs of the result store after the trees (C11);
 - flat timing across the hierarchy and the scan shift simulation of the
   top's final netlist, which need the routed top;
 - the model check of a 1+0.9D target whose rounding gives two symbol pairs
