@@ -9,6 +9,8 @@ read_constraints $::env(TOP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+# a site free on either side of every cell, as in placement
+set_placement_padding -global -left 1 -right 1
 
 # The clock is routed on M4 to M7, so its wires are estimated with M5 rather
 # than the platform's 51 ohm/um.

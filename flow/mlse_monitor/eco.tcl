@@ -11,6 +11,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+# a site free on either side of every cell, as in placement
+set_placement_padding -global -left 1 -right 1
 
 # extracted parasitics, written and read back as sign-off reads them
 define_process_corner -ext_model_index 0 X

@@ -17,6 +17,12 @@ source $platform/setRC.tcl
 # Repair may size scan flops and clock gates, which synthesis leaves alone.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 
+# Every cell keeps a site free on either side, in global placement and in
+# each legalization, as in the partition's flow. Without it the band's east
+# column beside the strip's mouths was legalized to 80% of its rows, and
+# held most of the detailed router's markers (run D2 of the top).
+set_placement_padding -global -left 1 -right 1
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -66,7 +72,7 @@ foreach inst $logic {
 }
 puts "band region holds [llength $logic] cells"
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 source $::env(FLOW_DIR)/mlse_monitor/interface.tcl
 set moved [place_interface_registers {^(cap_clear|cap_enable|cap_stop|rd_req)$} [expr {2 * $dbu}]]

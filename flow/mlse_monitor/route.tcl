@@ -10,6 +10,8 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+# a site free on either side of every cell, as in placement
+set_placement_padding -global -left 1 -right 1
 
 # Placement detoured the nets that crossed the keep-out, and the tree and
 # hold repair that followed may have added more.
