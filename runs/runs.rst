@@ -651,6 +651,26 @@ area over the core.
      - 0
      - not routed
      - as C9
+   * - D1 (top)
+     - 602bf5b
+     - ``mlse_monitor``
+     - detailed routing of R7's database, stopped after eight iterations
+     - as R7
+     - as R7
+     - as R7
+     - 0
+     - 2,316 router markers after eight iterations, not converging
+     - as C9
+   * - D2 (top)
+     - 602bf5b
+     - ``mlse_monitor``
+     - as D1, by hand, marker report after every iteration; stopped after seven
+     - as R7
+     - as R7
+     - as R7
+     - 0
+     - 2,318 markers, 2,299 of them in two 20 um windows beside the strip's mouths
+     - as C9
 
 Synthesis cell counts against the requirements' estimates: the lane 47,148
 against 26,000 (commit 9550848), the top's own logic 17,771 against 14,000

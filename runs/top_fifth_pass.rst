@@ -132,3 +132,44 @@ that net when it reads these routes. That is left to the post-route
 repair, and the route stage's bar for detailed routing is 75 ps from this
 pass (commit 602bf5b), with R7's database, which a rerun at the new bar
 would write unchanged, carried on.
+
+Detailed routing
+----------------
+
+D1 ran the route stage's detailed routing on R7's database with twelve
+threads: 20,666 router markers after the first iteration (15 minutes),
+then 8,781, 7,499, 3,418, 3,004, 2,682, 2,551 and 2,316, each of the last
+four iterations taking about six minutes and removing under a tenth of
+what was left. At that rate the router's 64 iterations would not have
+ended in this session, so D1 was stopped after 1 h 20 min.
+
+D2 ran the same on the same database by hand, with the router's marker
+report written after every iteration, and gave D1's counts. Counted by
+``scripts/marker_hist.py`` (``mlse_monitor/route_markers_d2.txt``), 4,220 of
+the 9,171 markers after iteration 1, and 2,299 of the 2,318 after iteration
+7, lie in two windows of 20 um: x 320 to 340 um with y 40 to 60 um, and with
+y 200 to 220 um. Both are the band's east column beyond the strip's
+mouths, where rows resume between the keep-out's strip and the partitions
+of column 1, beside the west pins of ``u_lane2`` and ``u_lane3``. Read from
+the route stage's database, cells fill 81% and 80% of the rows in those
+windows (1,493 and 935 cells: logic, slew repair's wire buffers, clock and
+hold buffers), against 45% in the window west of the first and 31% further
+into the band. The markers are end-of-line keep-out, shorts and spacing on
+M2 to M4, and cut spacing on V3: pin access among cells with no free site
+between them.
+
+The lane's flow pads every cell by a site on either side in global
+placement; the top's flow did not, and legalized without padding. Commit
+bd1e085 pads every cell by one site on either side in the top's global
+placement and in every legalization of the placement, tree, route and
+post-route repair stages. D2 was stopped after iteration 7, and the release
+clone's run of bd1e085 from placement on (R8) was started at the end of
+this pass; it is not recorded here.
+
+The lane's mutant row
+---------------------
+
+The sign-off command's mutant check alone, run again on the lane of the
+release clone (signoff 1.6d, three cores, 225 s), caught 25 of 30 as in S5,
+with the same five survivors, and passed the second draw; the pending row
+stays as it is.

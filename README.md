@@ -96,9 +96,14 @@ Open:
   `return_data` registers (the far partitions' words arrive late, the near
   ones' early). Detailed routing D1 (twelve threads) went from 20,666
   markers to 2,316 in eight iterations, losing under a tenth an iteration
-  from the fifth on, and was stopped; a second run that writes the marker
-  report after every iteration (D2) locates them. Post-route repair, GDS,
-  hand-off views and the top's sign-off run have not run on the top;
+  from the fifth on, and was stopped. A second run that writes the marker
+  report after every iteration (D2) put 2,299 of the 2,318 markers left
+  after seven iterations in two 20 um windows of the band's east column
+  beyond the strip's mouths, whose rows the unpadded legalization had
+  filled to 80%. Commit bd1e085 pads every cell by a site on either side,
+  as the lane's flow does; it has not been run through detailed routing
+  yet. Post-route repair, GDS, hand-off views and the top's sign-off run
+  have not run on the top;
 - the top's timing: -66.7 ps setup and -61.5 ps hold on the global routes
   (R7), both on `return_data`, whose hold from the near partitions the
   post-route repair is to take on those partitions' own nets; hold -18.8 ps
