@@ -671,6 +671,16 @@ area over the core.
      - 0
      - 2,318 markers, 2,299 of them in two 20 um windows beside the strip's mouths
      - as C9
+   * - T10 (top)
+     - bd1e085
+     - ``mlse_monitor``
+     - placement with a site of padding on either side of every cell
+     - -209.5
+     - -3,895.0
+     - +37.1
+     - not routed
+     - not routed
+     - as T8
 
 Synthesis cell counts against the requirements' estimates: the lane 47,148
 against 26,000 (commit 9550848), the top's own logic 17,771 against 14,000

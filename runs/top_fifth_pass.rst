@@ -163,8 +163,10 @@ placement; the top's flow did not, and legalized without padding. Commit
 bd1e085 pads every cell by one site on either side in the top's global
 placement and in every legalization of the placement, tree, route and
 post-route repair stages. D2 was stopped after iteration 7, and the release
-clone's run of bd1e085 from placement on (R8) was started at the end of
-this pass; it is not recorded here.
+clone's run of bd1e085 was started from placement on, with twelve threads.
+Its placement (T10) fills the same two windows to 48% and 50% of their rows,
+against 57% and 55% at T8's placement, and reads setup -209.5 ps with ideal
+clocks (T8: -196.3 ps), hold +37.1 ps.
 
 The lane's mutant row
 ---------------------
