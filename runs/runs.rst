@@ -681,6 +681,16 @@ area over the core.
      - not routed
      - not routed
      - as T8
+   * - C12 (top)
+     - bd1e085
+     - ``mlse_monitor``
+     - trees and repair on T10, functional mode
+     - +3.5
+     - 0
+     - -6.1
+     - not routed
+     - not routed
+     - as C9
 
 Synthesis cell counts against the requirements' estimates: the lane 47,148
 against 26,000 (commit 9550848), the top's own logic 17,771 against 14,000

@@ -166,7 +166,11 @@ post-route repair stages. D2 was stopped after iteration 7, and the release
 clone's run of bd1e085 was started from placement on, with twelve threads.
 Its placement (T10) fills the same two windows to 48% and 50% of their rows,
 against 57% and 55% at T8's placement, and reads setup -209.5 ps with ideal
-clocks (T8: -196.3 ps), hold +37.1 ps.
+clocks (T8: -196.3 ps), hold +37.1 ps. Its tree stage (C12) reads setup
++3.5 ps and hold -6.1 ps in the functional mode (C11: +5.6 ps and -18.8 ps),
+the shift mode met, with 2,963 hold buffers against C11's 4,441 (useful skew:
+182 registers and 322 buffers, then 27 and 21), and fills the two windows to
+60% and 65% of their rows, against 71% and 72% after C10's tree stage.
 
 The lane's mutant row
 ---------------------

@@ -31,7 +31,8 @@ sign-off run (stages of commit 24a2641) and S4 its rebuild from a clean
 checkout, S5 its rebuild and sign-off run on a new machine (commit 9872fbc),
 L3 the lane's placement in the same pass as S3, T8 and C11 the top's
 placement and clock tree run of commits 1aaa4eb and 0df5561 (release
-clone, eight threads), R7 the route stage after them, T6 and "top C7" the
+clone, eight threads), R7 the route stage after them (commit e9c437e), T10
+and C12 the placement and tree of commit bd1e085 (twelve threads), T6 and "top C7" the
 top's placement and tree of the fourth pass, G7 the top's best global route
 of an earlier pass (no layer adjustment), T1 the top's first placement
 (commit 68258b4), and "bench" the sign-off command's bench check of both
@@ -39,12 +40,12 @@ levels in CI.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | lane +43.0 ps after routing; top +5.6 ps in the functional mode after its clock trees and repair, on estimated parasitics, and -66.7 ps on the global routes with the flow's constraints (open) | S3, S4, S5, top C11, R7 |
-| Hold at FF | met | lane +7.5 ps (worst of all corners); top -18.8 ps after its clock trees, -61.5 ps on the global routes (open) | S3, S4, S5, top C11, R7 |
+| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | lane +43.0 ps after routing; top +3.5 ps in the functional mode after its clock trees and repair, on estimated parasitics (C12), and -66.7 ps on the global routes with the flow's constraints (R7; open) | S3, S4, S5, top C12, R7 |
+| Hold at FF | met | lane +7.5 ps (worst of all corners); top -6.1 ps after its clock trees (C12), -61.5 ps on the global routes (R7; open) | S3, S4, S5, top C12, R7 |
 | Uncertainty | 35 ps setup, 8 ps hold | in every SDC; sign-off's sdc check passes | S3, CI |
 | Lane port delays | 440 ps | in the top's SDC; early sign-off passes | CI |
 | AXI and `irq` delays | 1.25 ns against the AXI clock | in the top's SDC; early sign-off passes | CI |
-| Modes | functional and scan shift | both signed off at the lane; top timed in both after its clock trees (shift met) | S3, S5, top C11 |
+| Modes | functional and scan shift | both signed off at the lane; top timed in both after its clock trees (shift met) | S3, S5, top C12 |
 | SLVT share | at most 32% | lane 18.3% of placed instances, top 9.8% | L3, T1 |
 | Starting utilization, partition | 50% | 50.0% | L3 |
 | Channels between partitions | at most 10 um | 9.99 um between rows, 9.98 um between columns | `make top-check-floorplan` |
@@ -106,8 +107,8 @@ Open:
   have not run on the top;
 - the top's timing: -66.7 ps setup and -61.5 ps hold on the global routes
   (R7), both on `return_data`, whose hold from the near partitions the
-  post-route repair is to take on those partitions' own nets; hold -18.8 ps
-  on two scan inputs of the result store after the trees (C11);
+  post-route repair is to take on those partitions' own nets; hold -6.1 ps
+  after the trees of commit bd1e085 (C12);
 - flat timing across the hierarchy and the scan shift simulation of the
   top's final netlist, which need the routed top;
 - the model check of a 1+0.9D target whose rounding gives two symbol pairs
