@@ -691,6 +691,16 @@ area over the core.
      - not routed
      - not routed
      - as C9
+   * - R8 (top)
+     - bd1e085
+     - ``mlse_monitor``
+     - route stage on C12: global route converged in 10 extra iterations
+     - -10.2 (flow constraints; -51.1 before repair)
+     - -28.7
+     - -22.0 (-25.4 before repair)
+     - 0
+     - not routed
+     - as C9
 
 Synthesis cell counts against the requirements' estimates: the lane 47,148
 against 26,000 (commit 9550848), the top's own logic 17,771 against 14,000

@@ -179,3 +179,13 @@ The sign-off command's mutant check alone, run again on the lane of the
 release clone (signoff 1.6d, three cores, 225 s), caught 25 of 30 as in S5,
 with the same five survivors, and passed the second draw; the pending row
 stays as it is.
+
+Its route stage (R8) converged in 10 extra iterations of global routing
+(6 minutes 43 seconds) with no overflow, 1,195,255 um, and read setup
+-51.1 ps and hold -25.4 ps on the global routes before repair (R7: -74.6 ps
+and -90.2 ps). After 1,742 hold buffers on the estimate, the routes read
+setup -10.2 ps (the result store's read word, a partition's input and one
+``return_data``) and hold -22.0 ps (the register file's AXI-domain
+registers and ``return_data[59]``), TNS -28.7 ps and -389.1 ps, within the
+bar of 25 ps that the stage had before this pass. Its detailed routing (D3)
+started at the end of this pass and is not recorded here.

@@ -21,7 +21,11 @@ gave the same figures as S3 to the last digit. The top level is placed, has
 its clock trees, and its global route after the trees converges with no
 overflow (R7, `runs/top_fifth_pass.rst`); its detailed routing (D1) did not
 converge, with about 2,300 router markers left after eight iterations, and
-was stopped, so the top has no GDS or sign-off run yet.
+was stopped. Padding every cell by a site (commit bd1e085) eased the
+crowded column where its markers sat, and the route stage of that commit
+(R8) reads -10.2 ps of setup and -22.0 ps of hold on its global routes; its
+detailed routing had just started, so the top has no GDS or sign-off run
+yet.
 
 ## Targets and results
 
@@ -31,8 +35,9 @@ sign-off run (stages of commit 24a2641) and S4 its rebuild from a clean
 checkout, S5 its rebuild and sign-off run on a new machine (commit 9872fbc),
 L3 the lane's placement in the same pass as S3, T8 and C11 the top's
 placement and clock tree run of commits 1aaa4eb and 0df5561 (release
-clone, eight threads), R7 the route stage after them (commit e9c437e), T10
-and C12 the placement and tree of commit bd1e085 (twelve threads), T6 and "top C7" the
+clone, eight threads), R7 the route stage after them (commit e9c437e), T10,
+C12 and R8 the placement, tree and route stage of commit bd1e085 (twelve
+threads), T6 and "top C7" the
 top's placement and tree of the fourth pass, G7 the top's best global route
 of an earlier pass (no layer adjustment), T1 the top's first placement
 (commit 68258b4), and "bench" the sign-off command's bench check of both
@@ -40,8 +45,8 @@ levels in CI.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | lane +43.0 ps after routing; top +3.5 ps in the functional mode after its clock trees and repair, on estimated parasitics (C12), and -66.7 ps on the global routes with the flow's constraints (R7; open) | S3, S4, S5, top C12, R7 |
-| Hold at FF | met | lane +7.5 ps (worst of all corners); top -6.1 ps after its clock trees (C12), -61.5 ps on the global routes (R7; open) | S3, S4, S5, top C12, R7 |
+| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | lane +43.0 ps after routing; top +3.5 ps in the functional mode after its clock trees and repair, on estimated parasitics (C12), and -10.2 ps on the global routes with the flow's constraints (R8; open) | S3, S4, S5, top C12, R8 |
+| Hold at FF | met | lane +7.5 ps (worst of all corners); top -6.1 ps after its clock trees (C12), -22.0 ps on the global routes (R8; open) | S3, S4, S5, top C12, R8 |
 | Uncertainty | 35 ps setup, 8 ps hold | in every SDC; sign-off's sdc check passes | S3, CI |
 | Lane port delays | 440 ps | in the top's SDC; early sign-off passes | CI |
 | AXI and `irq` delays | 1.25 ns against the AXI clock | in the top's SDC; early sign-off passes | CI |
@@ -102,12 +107,15 @@ Open:
   after seven iterations in two 20 um windows of the band's east column
   beyond the strip's mouths, whose rows the unpadded legalization had
   filled to 80%. Commit bd1e085 pads every cell by a site on either side,
-  as the lane's flow does; it has not been run through detailed routing
-  yet. Post-route repair, GDS, hand-off views and the top's sign-off run
+  as the lane's flow does: after its trees those windows are 60% and 65%
+  filled (71% and 72% without), and its route stage R8 converged with no
+  overflow and reads setup -10.2 ps and hold -22.0 ps on the global
+  routes. Its detailed routing had just started when this record was
+  written. Post-route repair, GDS, hand-off views and the top's sign-off run
   have not run on the top;
-- the top's timing: -66.7 ps setup and -61.5 ps hold on the global routes
-  (R7), both on `return_data`, whose hold from the near partitions the
-  post-route repair is to take on those partitions' own nets; hold -6.1 ps
+- the top's timing: -10.2 ps setup and -22.0 ps hold on the global routes
+  of R8 (the result store's read word, the register file's AXI-domain
+  registers, `return_data`), left to the post-route repair; hold -6.1 ps
   after the trees of commit bd1e085 (C12);
 - flat timing across the hierarchy and the scan shift simulation of the
   top's final netlist, which need the routed top;
