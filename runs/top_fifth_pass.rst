@@ -187,5 +187,7 @@ and -90.2 ps). After 1,742 hold buffers on the estimate, the routes read
 setup -10.2 ps (the result store's read word, a partition's input and one
 ``return_data``) and hold -22.0 ps (the register file's AXI-domain
 registers and ``return_data[59]``), TNS -28.7 ps and -389.1 ps, within the
-bar of 25 ps that the stage had before this pass. Its detailed routing (D3)
-started at the end of this pass and is not recorded here.
+bar of 25 ps that the stage had before this pass. Its detailed routing (D3,
+twelve threads) started at the end of this pass: its first iteration left
+16,330 markers in 16 minutes, against D1's 20,666; the rest of it is not
+recorded here.
