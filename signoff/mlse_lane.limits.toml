@@ -31,3 +31,7 @@ min = 4.0
 [[goal]]
 figure = "bench_dropped_updates"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 18320
