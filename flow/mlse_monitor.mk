@@ -70,12 +70,12 @@ TOP_PLACE_ENV = SDC_FILE=constraints/mlse_monitor/flow.sdc PLACE_DENSITY=0.2
 
 .PHONY: top-place
 top-place: top-drop
-	@$(STAGE) 3_place $(TOP_DIR) flow/mlse_monitor/place.tcl flow/mlse_monitor/scan_chains.tcl flow/mlse_monitor/fanout_tree.tcl \
+	@$(STAGE) 3_place $(TOP_DIR) flow/mlse_monitor/place.tcl flow/mlse_monitor/wire_rc.tcl flow/mlse_monitor/scan_chains.tcl flow/mlse_monitor/fanout_tree.tcl \
 	  flow/mlse_monitor/keepout.tcl flow/mlse_monitor/strip.tcl flow/mlse_monitor/interface.tcl $(TOP_DIR)/2_2_pdn.odb "$(TOP_PLACE_ENV)" \
 	  $(TOP_VIEWS)/mlse_lane_SS.lib constraints/mlse_monitor/func.sdc constraints/mlse_monitor/flow.sdc \
 	  -- env $(TOP_ENV) $(TOP_PLACE_ENV) $(OPENROAD) flow/mlse_monitor/place.tcl
 	@for mode in func shift; do \
-	  $(STAGE) 3_timing_$$mode $(TOP_DIR) flow/mlse_monitor/place_timing.tcl $(TOP_DIR)/3_place.hash \
+	  $(STAGE) 3_timing_$$mode $(TOP_DIR) flow/mlse_monitor/place_timing.tcl flow/mlse_monitor/wire_rc.tcl $(TOP_DIR)/3_place.hash \
 	    constraints/mlse_monitor/$$mode.sdc \
 	    -- env $(TOP_ENV) MODE=$$mode $(OPENROAD) flow/mlse_monitor/place_timing.tcl || exit 1; \
 	done
@@ -90,28 +90,27 @@ TOP_SDCS = constraints/mlse_monitor/func.sdc constraints/mlse_monitor/flow.sdc c
 
 .PHONY: top-cts
 top-cts: top-place
-	@$(STAGE) 4_cts $(TOP_DIR) flow/mlse_monitor/cts.tcl flow/mlse_monitor/corners.tcl flow/mlse_monitor/keepout.tcl flow/mlse_monitor/strip.tcl \
+	@$(STAGE) 4_cts $(TOP_DIR) flow/mlse_monitor/cts.tcl flow/mlse_monitor/wire_rc.tcl flow/mlse_monitor/corners.tcl flow/mlse_monitor/keepout.tcl flow/mlse_monitor/strip.tcl \
 	  $(TOP_DIR)/3_place.odb \
 	  $(TOP_CORNER_VIEWS) $(TOP_SDCS) \
 	  -- env $(TOP_BACK_ENV) $(OPENROAD) flow/mlse_monitor/cts.tcl
 	@for mode in func shift; do \
-	  $(STAGE) 4_timing_$$mode $(TOP_DIR) flow/mlse_monitor/stage_timing.tcl $(TOP_DIR)/4_cts.hash \
+	  $(STAGE) 4_timing_$$mode $(TOP_DIR) flow/mlse_monitor/stage_timing.tcl flow/mlse_monitor/wire_rc.tcl $(TOP_DIR)/4_cts.hash \
 	    -- env $(TOP_BACK_ENV) TIMING_STAGE=4_cts MODE=$$mode $(OPENROAD) flow/mlse_monitor/stage_timing.tcl || exit 1; \
 	done
 
 .PHONY: top-route
 top-route: top-cts
-	@$(STAGE) 5_1_grt $(TOP_DIR) flow/mlse_monitor/route.tcl flow/mlse_monitor/keepout.tcl flow/mlse_monitor/strip.tcl $(TOP_DIR)/4_cts.odb \
+	@$(STAGE) 5_1_grt $(TOP_DIR) flow/mlse_monitor/route.tcl flow/mlse_monitor/wire_rc.tcl flow/mlse_monitor/keepout.tcl flow/mlse_monitor/strip.tcl $(TOP_DIR)/4_cts.odb \
 	  $(TOP_CORNER_VIEWS) \
 	  -- env $(TOP_BACK_ENV) $(OPENROAD) flow/mlse_monitor/route.tcl
 	@$(STAGE) 5_2_route $(TOP_DIR) flow/mlse_monitor/detail_route.tcl $(TOP_DIR)/5_1_grt.odb \
 	  -- env $(TOP_BACK_ENV) $(OPENROAD) flow/mlse_monitor/detail_route.tcl
 
-# Post-route repair on the extracted layout. Only the nets of the cells that
-# it adds, resizes or moves are routed again.
+# extraction, timing and router markers of the routed top
 .PHONY: top-eco
 top-eco: top-route
-	@$(STAGE) 5_3_eco $(TOP_DIR) flow/mlse_monitor/eco.tcl flow/mlse_monitor/keepout.tcl flow/mlse_monitor/strip.tcl $(TOP_DIR)/5_2_route.hash \
+	@$(STAGE) 5_3_eco $(TOP_DIR) flow/mlse_monitor/eco.tcl $(TOP_DIR)/5_2_route.hash \
 	  -- env $(TOP_BACK_ENV) $(OPENROAD) flow/mlse_monitor/eco.tcl
 
 TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -137,7 +136,7 @@ top-final: top-eco
 	    -rd out_file=$(TOP_DIR)/6_final.gds -rd tech_file=$(TOP_DIR)/klayout.lyt -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py'
 	@for mode in func shift; do \
-	  $(STAGE) 6_timing_$$mode $(TOP_DIR) flow/mlse_monitor/stage_timing.tcl $(TOP_DIR)/6_final.hash \
+	  $(STAGE) 6_timing_$$mode $(TOP_DIR) flow/mlse_monitor/stage_timing.tcl flow/mlse_monitor/wire_rc.tcl $(TOP_DIR)/6_final.hash \
 	    $(TOP_CORNER_VIEWS) \
 	    -- env $(TOP_BACK_ENV) TIMING_STAGE=6_final MODE=$$mode SPEF_FILE=$(TOP_DIR)/6_final.spef \
 	    SDC_OUT=$(TOP_DIR)/6_final_$$mode.sdc $(OPENROAD) flow/mlse_monitor/stage_timing.tcl || exit 1; \

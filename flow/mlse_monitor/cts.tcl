@@ -6,15 +6,11 @@ read_db $result_dir/3_place.odb
 source $::env(FLOW_DIR)/mlse_monitor/keepout.tcl
 source $::env(FLOW_DIR)/mlse_monitor/corners.tcl
 read_constraints $::env(TOP_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/mlse_monitor/wire_rc.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 # a site free on either side of every cell, as in placement
 set_placement_padding -global -left 1 -right 1
-
-# The clock is routed on M4 to M7, so its wires are estimated with M5 rather
-# than the platform's 51 ohm/um.
-set_wire_rc -clock -layer M5
 
 # Once the tree is balanced, the core reset leaves the synchronizer about as
 # late as the partitions' registers are clocked, so its path to the far
@@ -234,7 +230,12 @@ foreach pin_x [lsort -integer [dict keys $columns]] {
 # legalizer could not place nine clock gates among them (DPL-0036).
 puts "cts: [move_out_of_keepout] cells moved out of the keep-out and the strip after the tree"
 detailed_placement
-repair_clock_nets -max_wire_length 120
+
+# D4's router laid a 107 um leaf of a dwell register's gated clock over
+# 177 um, 100 um of it on M3, and the branch read 150 ps later when
+# extracted than placed. Clock wires are cut at 60 um, so that no clock net
+# depends much on the layer that the router gives it.
+repair_clock_nets -max_wire_length 60
 puts "cts: [move_out_of_keepout] clock repeaters moved out of the keep-out and the strip"
 
 # The repeaters that repair puts on the long wires are sized up to the root

@@ -12,7 +12,7 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty $::env(LANE_LIB)
 read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
+source $::env(FLOW_DIR)/mlse_monitor/wire_rc.tcl
 
 # Repair may size scan flops and clock gates, which synthesis leaves alone.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}

@@ -12,7 +12,7 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty $::env(LANE_LIB)
 read_sdc constraints/mlse_monitor/$mode.sdc
-source $platform/setRC.tcl
+source $::env(FLOW_DIR)/mlse_monitor/wire_rc.tcl
 estimate_parasitics -placement
 
 set report $report_dir/place_timing_$mode.rpt

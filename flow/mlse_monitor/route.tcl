@@ -7,8 +7,7 @@ source $::env(FLOW_DIR)/mlse_monitor/corners.tcl
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
+source $::env(FLOW_DIR)/mlse_monitor/wire_rc.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 # a site free on either side of every cell, as in placement
 set_placement_padding -global -left 1 -right 1
@@ -66,16 +65,26 @@ tee -quiet -append -file $global_report {report_tns -min}
 # u_lane6/cap_stop at -1.29 ns.
 global_route -start_incremental
 repair_design -max_wire_length 150
-if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 5 -skip_buffer_removal
+
+# Margins from D4, the last detailed route: from its global routes to its
+# extraction, setup moved by up to 103 ps (u_lane7/cap_enable, -30.4 to
+# -133.1 ps) and hold at FF by up to 78 ps (a dwell register behind its
+# clock gate, -30.4 to -108.9 ps). Most of the hold move and 50 ps of the
+# setup move were clock wires that the estimate took for M5 and the router
+# laid on M3 to M7 over up to 177 um. The fitted wire values and shorter
+# clock wires take part of that spread, and these margins the rest.
+set setup_margin 40
+set hold_margin 25
+if {[sta::worst_slack_cmd max] < $setup_margin * 1e-12} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 5 -skip_buffer_removal
 }
 # Hold repair reads the placement estimate: on the global routes each of
 # its buffers rerouted the design's dirty nets before the next, and R5's hold
 # repair of 832 endpoints was still running after 40 minutes. The routes
 # are brought up to date once, below, and hold is read again on them.
 estimate_parasitics -placement
-if {[sta::worst_slack_cmd min] < 0} {
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 60
+if {[sta::worst_slack_cmd min] < $hold_margin * 1e-12} {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
 }
 move_out_of_keepout
 detailed_placement
@@ -97,16 +106,11 @@ repair_antennas
 global_connect
 write_db $result_dir/5_1_grt.odb
 
-# Detailed routing starts only with timing nearly met on the global routes.
-# The router itself stops on any overflow. The bar was 25 ps until R7, whose
-# global routes read -66.7 ps of setup and -61.5 ps of hold, both on the
-# readout's return words: the far partitions' words arrive late, the near
-# partitions' early, and the words' registers are clocked late for the far
-# ones. The post-route repair takes the near partitions' hold on their own
-# nets, where setup has room, and the rest is listed.
+# Detailed routing starts only with setup at SS and hold at FF met on the
+# global routes, with the margins above taken by repair.
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "global route: setup %.1f ps, hold %.1f ps" $setup_wns $hold_wns]
-if {$setup_wns < -75.0 || $hold_wns < -75.0} {
-  error "timing on the global routes is too far from closure for detailed routing"
+if {$setup_wns < 0.0 || $hold_wns < 0.0} {
+  error "timing on the global routes is not met, so detailed routing does not start"
 }

@@ -9,7 +9,7 @@ source $::env(FLOW_DIR)/mlse_monitor/corners.tcl
 set ::clock_tree_built 1
 read_constraints constraints/mlse_monitor/$mode.sdc
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/mlse_monitor/wire_rc.tcl
 
 # The fast corner is read a second time, since one reading of the SPEF
 # leaves its hold a few ps off.
@@ -18,7 +18,6 @@ if {[info exists ::env(SPEF_FILE)]} {
     read_spef -corner $corner $::env(SPEF_FILE)
   }
 } else {
-  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 
