@@ -170,12 +170,12 @@ foreach pin $lane_clock_pins {
 }
 
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-# The result store's registers lie far apart, and with the default clusters
-# its leaves spanned up to 66 by 63 um with 10 to 13 registers, 85 to 136 ps
-# of slew at TT on V1 against sign-off's 60 ps.
+# Sink clusters of 25 um and 12 registers made the result store's gated
+# branches deeper, and spread the core registers' clock from 440 to 948 ps
+# at SS (V1: 412 to 745 ps), with 3,903 hold misses down to -236 ps after
+# the tree. The default clusters stay, and the clock wires are cut below.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_max_diameter 25 -sink_clustering_size 12 \
-  -repair_clock_nets -apply_ndr none -dont_use_dummy_load -no_insertion_delay
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load -no_insertion_delay
 
 # The partitions get a tree of their own from a buffer beside the clock
 # port. Each column of two partitions has a driver there and a leaf halfway
