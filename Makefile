@@ -146,6 +146,14 @@ lane-views: lane-final
 	cp $(LANE_DIR)/6_final.gds $(LANE_DIR)/6_final.v $(LANE_DIR)/6_final.spef $(LANE_DIR)/views/
 	cp constraints/mlse_lane/func.sdc constraints/mlse_lane/shift.sdc $(LANE_DIR)/views/
 
+# Hand-off views of both levels go to one folder, each level's part written
+# by scripts/handoff.sh from its final stage.
+HANDOFF_DIR := $(BUILD)/handoff
+
+.PHONY: lane-handoff
+lane-handoff: lane-views
+	scripts/handoff.sh lane $(HANDOFF_DIR) $(LANE_DIR)
+
 # The whole sign-off takes hours, so it is started by hand and not by CI.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change of the layout.
 SIGNOFF_ARGS ?=
@@ -180,6 +188,20 @@ top-check-floorplan: top-floorplan
 check-withdrawn:
 	scripts/check_withdrawn.sh rtl $(BUILD)
 
+# The netlists that each level must have reached are named, so that a
+# missing one fails the check. CI reaches the lane's placement and the top's
+# synthesis. make signoff reaches every stage and the hand-off.
+WITHDRAWN_CI = $(LANE_DIR)/1_synth.v $(LANE_DIR)/3_place.v $(LANE_DIR)/3_place.odb $(TOP_DIR)/1_synth.v
+WITHDRAWN_ALL = $(WITHDRAWN_CI) $(LANE_DIR)/6_final.v $(LANE_DIR)/6_final.odb \
+  $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.odb \
+  $(HANDOFF_DIR)/mlse_lane.v $(HANDOFF_DIR)/mlse_monitor.v $(HANDOFF_DIR)/mlse_lane.gds $(HANDOFF_DIR)/mlse_monitor.gds
+
+.PHONY: check-withdrawn-ci check-withdrawn-all
+check-withdrawn-ci:
+	scripts/check_withdrawn.sh rtl $(WITHDRAWN_CI)
+check-withdrawn-all:
+	scripts/check_withdrawn.sh rtl $(WITHDRAWN_ALL) $(BUILD)
+
 .PHONY: lane-signoff-early
 lane-signoff-early: lane-place
 	signoff run signoff/mlse_lane.toml --early $(LANE_DIR)/3_place.odb --out $(BUILD)/signoff_early_lane -j $(THREADS)
@@ -194,6 +216,11 @@ check-selftest: lane-place top-floorplan
 	@mkdir -p $(SELFTEST_DIR)
 	@! scripts/check_withdrawn.sh tests/cases/withdrawn_bad > $(SELFTEST_DIR)/withdrawn.log
 	@echo "check_withdrawn rejects tests/cases/withdrawn_bad"
+	@! python3 scripts/compare_abstract.py tests/cases/abstract_bad SS FF > $(SELFTEST_DIR)/abstract.log
+	@grep -q '^abstract_control_in_SS FAIL' $(SELFTEST_DIR)/abstract.log
+	@grep -q '^abstract_readout_out_FF FAIL' $(SELFTEST_DIR)/abstract.log
+	@grep -q '^8 passed, 2 failed' $(SELFTEST_DIR)/abstract.log
+	@echo "compare_abstract rejects the optimistic view tables"
 	@env $(LANE_ENV) OUT_DB=$(SELFTEST_DIR)/bad_place.odb PLACED_DB=$(LANE_DIR)/3_place.odb \
 	  openroad -no_init -exit tests/cases/floorplan_bad/make_bad.tcl > $(SELFTEST_DIR)/make_bad.log 2>&1
 	@! env $(LANE_CHECK_ENV) PLACED_DB=$(SELFTEST_DIR)/bad_place.odb \
@@ -223,6 +250,11 @@ check-selftest: lane-place top-floorplan
 	  > $(SELFTEST_DIR)/top_floorplan.log 2>&1
 	@grep FAIL $(SELFTEST_DIR)/top_floorplan.log
 	@echo "check_top_floorplan rejects the damaged top floorplan"
+	@klayout -zz -rd gds=$(SELFTEST_DIR)/wells_bad.gds -r tests/cases/wells_bad/make_bad.py
+	@! klayout -zz -rd gds=$(SELFTEST_DIR)/wells_bad.gds -rd report=$(SELFTEST_DIR)/wells.txt \
+	  -r scripts/check_wells.py > $(SELFTEST_DIR)/wells.log
+	@grep FAIL $(SELFTEST_DIR)/wells.log
+	@echo "check_wells rejects a partition strip without a tap"
 
 # continuous integration: function checks of both levels beside the lane's
 # flow through placement, the early sign-off of both levels and the project's
@@ -247,7 +279,33 @@ pictures:
 
 # hand-off views of both levels: GDS, LEF, Liberty, netlists, SPEF and SDC
 .PHONY: handoff
-handoff: lane-views top-handoff
+handoff: lane-handoff top-handoff
+	@ls -l $(HANDOFF_DIR)
+
+# The partition's LEF against its routed database, and its Liberty views
+# against flat timing of the top at SS and FF. The flat sessions take about
+# six minutes each on two threads.
+.PHONY: check-lane-lef check-abstract check-handoff
+check-lane-lef:
+	env LANE_DB=$(LANE_DIR)/6_final.odb LANE_LEF=$(HANDOFF_DIR)/mlse_lane.lef \
+	  TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  openroad -python -exit scripts/check_lane_lef.py 2>&1 | grep -E '^(ok|FAIL|check_lane_lef)'
+check-abstract:
+	scripts/check_abstract_timing.sh $(HANDOFF_DIR)
+check-handoff: handoff
+	$(MAKE) check-lane-lef check-abstract
+
+# A damaged LEF against the routed partition. It needs the routed lane, so
+# it stays out of check-selftest.
+.PHONY: handoff-selftest
+handoff-selftest: lane-handoff
+	@mkdir -p $(SELFTEST_DIR)
+	tests/cases/lef_bad/damage.py $(HANDOFF_DIR)/mlse_lane.lef $(SELFTEST_DIR)/mlse_lane_bad.lef
+	@! env LANE_DB=$(LANE_DIR)/6_final.odb LANE_LEF=$(SELFTEST_DIR)/mlse_lane_bad.lef \
+	  TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  openroad -python -exit scripts/check_lane_lef.py > $(SELFTEST_DIR)/lef.log 2>&1
+	@grep -E '^FAIL' $(SELFTEST_DIR)/lef.log
+	@echo "check_lane_lef rejects the damaged LEF"
 
 # Both levels from scratch to GDS, sign-off of each and the project's own
 # checks. It takes hours, so CI does not run it.

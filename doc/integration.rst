@@ -3,86 +3,376 @@ Integration notes
 
 The MLSE margin monitor is delivered as one hardened top level,
 ``mlse_monitor``, that contains eight placements of the lane partition
-``mlse_lane``. The chip sees only the top; the partition's views (LEF, and
-Liberty written one corner per session for the slow, typical and fast
-corners) serve the top's own flow. The status of each view is kept in the
-README.
+``mlse_lane``. The chip places the top as a hard block of
+803.58 x 267.86 um and connects its signal pins, its supply straps and its
+bumps. ``make handoff`` writes every view into ``build/handoff`` from the
+final databases of both levels. The figures below come from the top's
+routed layout V1 (commit a5e12b2) with the partition of S5 (commit 9872fbc),
+unless a row names another run.
 
-Clocks
-------
+Outline and partitions
+----------------------
 
-The core clock ``clk`` runs at 800 MHz. The AXI clock ``s_axi_aclk`` must be
-divided by two from the same source and rise with a rising edge of ``clk``,
-because every crossing between the two domains is a timed path with no
-synchronizer. The top's constraints declare ``s_axi_aclk`` as a clock
-generated from ``clk`` at the port, so the skew between the two clock pins is
-part of the chip's clock budget. In scan shift both clock pins carry the
-100 MHz scan clock.
+The partitions stand in two rows of four columns. Lane ``i`` is placed in
+column ``i / 2``, the even lanes in the south row. Column 0 is mirrored, so
+that its west pins face the band of top logic between columns 0 and 1, which
+also holds the keep-out. Channels are 9.98 um between columns and 9.99 um
+between rows.
 
-Resets
-------
+.. list-table::
+   :header-rows: 1
 
-``rst_n`` resets the core domain and ``s_axi_aresetn`` the AXI domain. Both
-are active low and asynchronous, and each is released through a two-stage
-synchronizer inside the block. The domains may be reset alone, and the outcome
-of each is given in the interface specification. In test mode each reset pin
-drives its domain directly.
+   * - Instance
+     - Lanes
+     - Orientation
+     - Lower left corner (um)
+   * - ``u_lane0``, ``u_lane1``
+     - 0, 1
+     - MY
+     - (5.010, 4.992), (5.010, 138.912)
+   * - ``u_lane2``, ``u_lane3``
+     - 2, 3
+     - R0
+     - (335.184, 4.992), (335.184, 138.912)
+   * - ``u_lane4``, ``u_lane5``
+     - 4, 5
+     - R0
+     - (492.960, 4.992), (492.960, 138.912)
+   * - ``u_lane6``, ``u_lane7``
+     - 6, 7
+     - R0
+     - (650.736, 4.992), (650.736, 138.912)
 
-Ports and timing
-----------------
+Each partition is 147.798 x 123.930 um and routes on M1 to M5.
+
+Pins
+----
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Edge
-     - Budget outside the block
-   * - ``lane_data``, ``lane_valid``, ``lane_ready``
-     - south, in lane order
-     - 440 ps against ``clk``
+     - Layer
+     - Position (um)
+   * - ``lane_data``, ``lane_valid``, ``lane_ready`` of lanes 0 and 1
+     - south
+     - M5
+     - x 111.6 to 114.0 and 117.9 to 120.4
+   * - the same of lanes 2 and 3
+     - south
+     - M5
+     - x 361.3 to 363.7 and 367.6 to 370.0
+   * - the same of lanes 4 and 5
+     - south
+     - M5
+     - x 519.0 to 521.5 and 525.4 to 527.9
+   * - the same of lanes 6 and 7
+     - south
+     - M5
+     - x 676.8 to 679.3 and 683.2 to 685.6
    * - ``s_axi_*``, ``irq``
      - west
-     - 1.25 ns against ``s_axi_aclk``
-   * - ``clk``, ``s_axi_aclk``, ``rst_n``, ``s_axi_aresetn``, test ports
+     - M6
+     - y 112.0 to 155.8
+   * - ``s_axi_aclk``, ``s_axi_aresetn``, ``clk``, ``rst_n``, ``scan_en``,
+       ``test_mode``
      - north
-     - reset pins are asynchronous
+     - M5
+     - x 266.4 to 268.8, in that order
+   * - ``scan_in``, ``scan_out``
+     - north
+     - M5
+     - x 154.8 to 648.3
 
-Each port is constrained with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
-The lane sample ports face the DSP lanes, so their budgets assume the DSP is
-adjacent.
-
-Power
------
-
-The block draws about 290 mW, about 34 mW in each partition, of which 24 mW
-are the eight macros at an estimated 3 mW each. The top carries an M8 and M9
-supply mesh sized for 3 W/mm2 that also passes over the keep-out, and expects
-bumps at 50 um pitch for each rail above the block. The static drop limit of
-3% is shared as 1% in the partition and 2% at the top.
+The lane ports stand in lane order from west to east, each lane's 26 pins
+within about 2.4 um under its own column.
 
 Keep-out
 --------
 
-The top reserves a square of about 5% of its outline on the long axis, a third
-of the way from the west edge, for the chip's thermal and process monitor. It
-is free of cells and of routing on M1 to M7, and the supply mesh on M8 and M9
-crosses it.
+The keep-out is a square of 103.728 um from (215.952, 82.032) to
+(319.680, 185.760), 5.00% of the outline, centred on the long axis at a third
+of the width. It is reserved for the chip's thermal and process monitor. The
+top places no cell in it and carries a routing obstruction over it on every
+layer from M1 to M7. Only the M8 and M9 supply straps cross it.
 
-Test
+Supply
+------
+
+The supply pins are the top's M9 straps: 160 straps of 1.4 um for each of
+``VDD`` and ``VSS``, alternating every 2.5 um across the whole width and
+running the full height of the core. The top's drop runs model each bump as feed points on the M9 straps under its 16 um pad, at a
+50 um pitch for each rail, so the chip must give at least that bump density
+over the block.
+
+The static drop limit of 3% of 0.70 V is shared between the levels, since
+their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Budget
+     - Result
+     - Run
+   * - ``mlse_lane``
+     - 1%
+     - 0.82%
+     - S3, S4, S5
+   * - ``mlse_monitor``
+     - 2%
+     - 3.03% on ``VDD``, 2.84% on ``VSS``, with each partition at the
+       80.6 mW of its own sign-off run (open)
+     - S-top1 on V1
+   * - ``mlse_monitor``, floorplan grid
+     - 2%
+     - 1.23% with the planned 34 mW a partition
+     - drop stage of N1 and T6
+
+Clocks
+------
+
+``clk`` carries the 800 MHz core clock. ``s_axi_aclk`` carries the 400 MHz
+AXI clock, which must be divided by two from the same source and rise with a
+rising edge of ``clk`` at the pins. The top's constraints declare it as a
+clock generated from ``clk`` at its own port with no latency of its own, and
+every crossing between the domains is a timed path without a synchronizer, so
+any skew between the two pins is taken from those paths. In scan shift both
+pins carry one 100 MHz scan clock.
+
+Both pins expect an ideal clock edge. The insertion delay inside the block
+runs from the pin to the registers, and the trees were levelled at SS
+against the mean arrival at the top's core registers (tree stage C12, which
+V1 carries).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Mean arrival at SS (ps)
+     - Mean arrival at FF (ps)
+   * - ``clk``
+     - 5,409 core registers of the top
+     - 760.0
+     - 426.6
+   * - ``clk``
+     - registers of the eight partitions, with 338.1 ps (SS) and 217.2 ps
+       (FF) inside the partition from its timing view
+     - 758.2 to 794.5
+     - 446.5 to 490.4
+   * - ``axi_clk``
+     - 1,384 AXI registers
+     - 750.2
+     - 396.2
+
+The port budgets count from the mean clock arrival at the block's own
+registers, which the written SDC names as the reference pin of each delay.
+A lane input is therefore due 440 ps after the clock edge as it reaches the
+block's registers, not after the edge at ``clk``. Every port is constrained
+with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Delay outside the block (max, min)
+   * - ``lane_data``, ``lane_valid`` in, ``lane_ready`` out
+     - ``clk``
+     - 440 ps, 0
+   * - ``s_axi_*`` in and out, ``irq`` out
+     - ``axi_clk``
+     - 1,250 ps, 0
+   * - ``scan_in`` in, ``scan_out`` out, functional mode
+     - ``clk``
+     - 625 ps, 0
+   * - every port but the resets, shift mode
+     - scan clock
+     - 5,000 ps, 0
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``s_axi_aresetn`` the AXI domain. Both
+are active low. A falling pin asserts its domain's reset at once, and its
+release is taken through a two-stage synchronizer on the domain's own clock.
+Every other register resets synchronously at its next clock edge, so both
+clocks must run while a reset is held. The testbench holds each reset for at least four core cycles. The
+pins are constrained to reach their synchronizers within one period of the
+domain's clock (1,250 ps for ``rst_n`` and 2,500 ps for ``s_axi_aresetn``)
+and have no hold check.
+
+No order between the two resets is required. A reset of one domain alone
+never creates a command in the other, and no port accepts a transfer while
+the logic behind it is in reset (``lane_ready`` is low in a core reset, the
+AXI ready outputs are low in an AXI reset). A core reset alone returns every
+lane to idle and keeps the AXI configuration. An AXI reset alone clears the
+configuration and the interrupt state while running captures finish with
+their own copies. The full outcome of each case is given in the interface
+specification, section Resets of one domain.
+
+In test mode (``test_mode`` high) each reset pin drives its domain's
+registers directly, past the synchronizer.
+
+Scan
 ----
 
-The top has 36 scan chains: chains 0 to 3 are the top's own, and chain
-``4 + 4i + c`` runs through chain ``c`` of lane ``i``. The scan flops have an
-inverted output, so a chain's output is the input pattern delayed by its
-length and inverted once for each flop. ``scan_en`` is the shift enable and
-the clock gates' test enable, and ``test_mode`` lets the reset pins drive the
-registers directly.
+The block has 36 scan chains on ``scan_in`` and ``scan_out``. Chains 0 to 3
+are the top's own, and chain ``4 + 4i + c`` runs through chain ``c`` of
+lane ``i``. ``scan_en`` is the shift enable and the clock gates' test enable.
+Every scan flop has an inverted output, so a chain inverts once for each flop.
+V1's final netlist holds 66,517 scan flops, with 1,382 flops on chain 0 and
+1,867 on chain 35 (``tests/scan_shift.sh``, which flushed all 36 chains).
 
-Memories
---------
+Views
+-----
 
-Each partition holds eight ``fakeregfile_64x64`` macros. The withdrawn
-``fakeregfile_128x64`` is removed from the run-time copy of the platform and
-from every netlist, and a check of the flow fails any netlist that names it.
-The timing of the macros rests on their typical-only abstract view, derated by
-10%, so figures that depend on them are estimates.
+``make handoff`` writes these files into ``build/handoff``. Each is written by
+``scripts/handoff.sh`` from the final stage of its level, and the top's part
+is refused when the top was built on other partition views than the ones
+handed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``mlse_monitor.gds``, ``mlse_lane.gds``
+     - layout of each level (the partition's GDS is merged into the top's)
+   * - ``mlse_lane.lef``
+     - the partition's abstract: pins, M5 supply straps, obstructions on
+       M1 to M5
+   * - ``mlse_lane_SS.lib``, ``mlse_lane_TT.lib``, ``mlse_lane_FF.lib``
+     - the partition's timing views
+   * - ``mlse_monitor.v``, ``mlse_lane.v``
+     - final netlists
+   * - ``mlse_monitor_{SS,TT,FF}.spef``, ``mlse_lane_{SS,TT,FF}.spef``
+     - parasitics of each level
+   * - ``mlse_monitor_{func,shift}.sdc``, ``mlse_lane_{func,shift}.sdc``
+     - constraints of each mode, with every port delay resolved
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Process, voltage, temperature
+     - Used for
+   * - SS
+     - slow, 0.63 V, 100 C
+     - setup
+   * - TT
+     - typical, 0.70 V, 25 C
+     - power and drop
+   * - FF
+     - fast, 0.77 V, 0 C
+     - hold
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+hold the same extraction. No abstract of the top is built, since the chip
+takes the top's GDS and netlist.
+
+Checks of the abstracts
+-----------------------
+
+``make check-lane-lef`` compares the partition's LEF with its routed
+database: the outline, every pin's name, direction and shapes, the supply
+pins against the M5 straps, every routed shape against the LEF's
+obstructions, and no blocked layer above M5. On S5 it passes: 234 signal pins
+and 38 straps of each supply match, and every shape of M1 to M5 lies inside
+the obstructions.
+
+``make check-abstract`` times the routed top twice in the functional mode,
+once with the partitions' Liberty views and once flat with their netlists
+and parasitics, and compares the slack at every partition pin. An input is
+judged at its check in the view and at its loads inside the partition in the
+flat netlist, and an output at its loads in the top. A view passes when no
+pin reads more than 1 ps better in the view than flat, for setup or hold.
+
+On V1 with the partition of S5 (``scripts/check_abstract_timing.sh`` on two
+threads, about 14 minutes) the views fail the comparison in every class at
+both corners. Until they pass, the partition's Liberty views serve the top's
+own flow only, and timing around the block is judged flat, with the
+partition's netlist and parasitics from the same hand-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Corner
+     - Setup, view and flat (ps)
+     - Hold, view and flat (ps)
+     - View better than flat by (ps)
+   * - Sample inputs
+     - SS
+     - -27.9, -4.1
+     - 99.6, 5.0
+     - 104.1 (``u_lane0/smp_valid`` hold)
+   * - Sample inputs
+     - FF
+     - 315.7, 335.3
+     - 65.0, -5.6
+     - 75.5 (``u_lane0/smp_valid`` hold)
+   * - Sample ready
+     - SS
+     - 314.1, 228.3
+     - 146.6, 203.5
+     - 88.9 (``u_lane2/smp_ready`` setup)
+   * - Sample ready
+     - FF
+     - 550.2, 483.3
+     - 68.2, 117.8
+     - 68.5 (``u_lane5/smp_ready`` setup)
+   * - Configuration and capture inputs
+     - SS
+     - 2.0, -65.3
+     - 201.3, 170.4
+     - 76.1 (``u_lane6/cfg_ref[54]`` setup)
+   * - Configuration and capture inputs
+     - FF
+     - 496.0, 453.1
+     - 87.9, 81.0
+     - 49.2 (``u_lane1/rd_addr[1]`` setup)
+   * - Readout outputs
+     - SS
+     - 12.6, 2.0
+     - 105.8, 91.9
+     - 16.7 (``u_lane0/cap_idle`` setup)
+   * - Readout outputs
+     - FF
+     - 392.6, 386.3
+     - 18.7, 12.1
+     - 23.2 (``u_lane0/rd_valid`` hold)
+   * - Reset
+     - SS
+     - -28.4, -82.7
+     - 274.6, 298.0
+     - 56.7 (``u_lane7/rst_n`` setup)
+   * - Reset
+     - FF
+     - 435.4, 407.4
+     - 188.4, 206.9
+     - 34.5 (``u_lane7/rst_n`` setup)
+
+The largest differences are on hold of the sample inputs and on setup of the
+configuration inputs and of ``smp_ready``. The view's reset check reads
+-28.4 ps on ``rst_n`` where flat timing reads -82.7 ps, which is the
+difference between the top's sign-off (-29.1 ps) and flat timing. The view's
+checks are single values written at one input transition, while the flat run
+sees each pin's own transition and the partition's own clock tree. Which of
+these sets each difference has not been traced.
+
+Estimates
+---------
+
+These figures rest on models that are not signed off:
+
+- The histogram macro ``fakeregfile_64x64`` has only a typical view. The
+  partition's constraints derate it by 10% at every corner, so every path
+  through a macro is an estimate.
+- Power is counted at 3 mW a macro, 24 mW of the 34 mW planned for a
+  partition. The partition's sign-off run measures 80.6 mW on the workload
+  (S3), most of it in the macros' internal power from the same typical view.
+  The top's drop figures above count each partition at that 80.6 mW.
+- The SPEF files of the three corners are one extraction.

@@ -1,36 +1,29 @@
 Histogram rebank
 ================
 
-The memory release withdrew the 1R1W 128x64 macro that held one engine's
-histogram. Each engine now keeps its 256 counters in two ``fakeregfile_64x64``
-banks, eight macros a lane and 64 in the block. The setup step of the flow
-builds a run-time copy of the platform without the withdrawn macro, and a
-check fails any netlist, at either level, that names it.
+Each Viterbi engine counts its events in 256 counters of 32 bits, two to a
+64-bit word. The architecture held them in one 1R1W ``fakeregfile_128x64``
+macro an engine, and the memory release withdrew that macro. Each engine now
+keeps its counters in two ``fakeregfile_64x64`` banks, eight macros a lane and
+64 in the block, and the update latency stays within the specification's 6
+cycles from the survivor exit to the counter write.
 
-Counter layout
---------------
+What changed
+------------
 
-A counter index is ``16 * pair + bin``. Bit 7 of the index selects the bank,
-bits 6 to 1 the word and bit 0 the half, so each pattern's 16 bins fill eight
-neighbouring words of one bank. Patterns 0 to 7 lie in bank 0 and patterns 8
-to 15 in bank 1.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Index bits
-     - Use
-   * - 7
-     - bank (``write_enable`` and ``ren_in`` of one macro)
-   * - 6 to 1
-     - word (``raddr_in``, ``waddr_in``)
-   * - 0
-     - half: bits 31 to 0 when 0, bits 63 to 32 when 1 (``wmask_in``)
+Bit 7 of the counter index selects the bank, bits 6 to 1 the word and bit 0
+the half, as given in the specification, section Histogram. An update writes
+only its own half through the macro's bit mask. Neighbouring bins share a
+word, so an update often reads a word that an older update has not written
+yet. Each update therefore carries the whole word it writes, and the
+increment stage compares its 7-bit bank and word address with the younger
+writes and takes the youngest match in place of the read data. A read that
+meets a write of its word on the same edge is not issued, because the macro
+model returns unknown data for it. The clear writes all 64 words of both
+banks in parallel.
 
 Update pipeline
 ---------------
-
-An event that leaves the survivor in cycle ``e`` is counted as follows.
 
 .. list-table::
    :header-rows: 1
@@ -40,47 +33,88 @@ An event that leaves the survivor in cycle ``e`` is counted as follows.
    * - ``e``
      - event at the output of the exchange and drain select
    * - ``e + 1``
-     - bin, bank and word registered; macro read issued
+     - bin, bank and word registered, macro read issued
    * - ``e + 2``
-     - read data registered
+     - read data registered after the bank select
    * - ``e + 3``
-     - youngest in-flight word selected, saturating increment of one half
+     - youngest word selected, saturating increment of one half
    * - ``e + 4``
      - masked write of the whole word
 
-The write comes 4 cycles after the exit, within the required 6. An assertion
-in the update pipeline fails a simulation in which any exit waits more than 6
-cycles, and ``tests/lane_latency.sh`` measures the distance at full rate.
+.. list-table::
+   :header-rows: 1
 
-Forwarding
-----------
+   * - Evidence
+     - Latency (cycles)
+     - Run
+   * - assertion in the update pipeline, on every event of every RTL
+       simulation
+     - at most 6
+     - every bench run
+   * - ``tests/lane_latency.sh``, each of 12,800 exits at full rate matched
+       to its write
+     - 4
+     - this pass, commit 593b72e
+   * - workload run of the lane testbench, ``FIGURE update_latency_max``,
+       measured at the ports on the capture's last event, so that it also
+       runs on the netlists
+     - 4
+     - sign-off bench check of this pass (signoff 1.6d) on the RTL, and its
+       gatesim check on S5's synthesized and final netlists
 
-Neighbouring bins of one pattern share a word, so an update often reads a word
-that an older update has not written yet. The read misses the writes on its
-own edge and on the two edges after it. Each update therefore carries the
-whole 64-bit word it writes, and the increment stage compares the 7-bit bank
-and word address of its update with the three younger writes and takes the
-youngest match instead of the read data. A read that meets a write of its
-word on the same edge is not issued at all, because the macro model returns
-unknown data for it. The masked write leaves the other half untouched, so a
-forwarded word can never overwrite a neighbour's newer count.
+Cost
+----
 
-Readout and clear
------------------
+No layout with the withdrawn macro was built, so the cost is given as the
+rebanked design stands. Timing and power figures rest on the macro's
+typical-only view, derated by 10%, and are estimates.
 
-Outside a capture the read ports serve the readout. The partition reads the
-same word from all four engines, adds the even and odd counters in two 34-bit
-sums and returns them four cycles after the request. The clear at the start of
-a capture writes zero to all 64 words of both banks of every engine in
-parallel, which takes 65 cycles.
+.. list-table::
+   :header-rows: 1
 
-Timing and power
-----------------
+   * - Item
+     - Figure
+     - Source
+   * - Cells
+     - 1,590 cells an engine for the update pipeline, of which 2 macros, 312
+       flip-flops and a clock gate, so 6,360 of the lane's 47,148
+     - the lane's synthesis script on ``mlse_histogram`` alone, this pass;
+       the lane's first synthesis (commit 9550848)
+   * - Macro area
+     - 1,873 um2 a lane (8 x 8.36 x 28.0 um) against 1,124 um2 for four
+       withdrawn macros (8.36 x 33.6 um), 4.1% of the partition's 18,317 um2
+     - the kit's LEF of both macros
+   * - Read path into the update pipeline
+     - clock to output 239.8 ps, bank select 120.8 ps, slack +681.0 ps at SS
+       (estimate)
+     - S5's final layout, the partition's functional constraints
+   * - Read path into the readout adder
+     - slack +334.5 ps at SS (estimate)
+     - as above
+   * - Macro inputs
+     - setup slack +547.1 ps at SS, hold +7.5 ps at FF, the partition's worst
+       hold (estimate)
+     - as above
+   * - Power
+     - 24 mW a lane at 3 mW a macro; 80.6 mW a lane on the workload in
+       sign-off, most of it macro internal power (estimates)
+     - the requirements; S3
 
-The macro's clock-to-output is 218 ps in its typical-only view, which
-sign-off derates by 10%, and the read data is registered before any logic,
-so the added bank select costs only a 2:1 selection ahead of the increment.
-The macros' 50 ps hold time exceeds a scan flop's clock-to-output at the fast
-corner, so the macros are to be clocked about 30 ps early rather than padding
-their 1,136 inputs a lane with delay cells. Each macro is counted at 3 mW, an
-estimate from the abstract model.
+The macros are clocked early so that their 50 ps hold time is met without
+delay cells on their 1,136 inputs a lane, which the read path has room for.
+
+No netlist names the withdrawn macro
+------------------------------------
+
+The setup step copies the kit without ``fakeregfile_128x64`` and stops if any
+file of the copy still names it, so no stage can link it.
+``scripts/check_withdrawn.sh`` then searches netlists, databases and layouts
+for the name, and fails on any file that it is given and cannot find. CI
+runs it on the RTL, the lane's synthesized and placed netlists and database
+and the top's synthesized netlist (``make check-withdrawn-ci``). ``make
+signoff`` adds the lane's final netlist and database, the top's placed and
+final databases and final netlist, and the hand-off netlists and GDS of both
+levels (``make check-withdrawn-all``). In this pass the check rejected
+``tests/cases/withdrawn_bad`` and a copy of S5's final netlist with one macro
+renamed to the withdrawn one, and found no reference in the 39 files of S5,
+V1 and their hand-off folder.

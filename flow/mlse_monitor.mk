@@ -144,17 +144,16 @@ top-final: top-eco
 	@$(STAGE) 6_images $(TOP_DIR) flow/mlse_monitor/images.tcl $(TOP_DIR)/6_final.hash \
 	  -- env $(TOP_BACK_ENV) QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/mlse_monitor/images.tcl
 
-# Hand-off views of the top. The kit has one set of extraction rules, so the
-# three corners' SPEF are the same extraction.
-TOP_HANDOFF := $(TOP_DIR)/handoff
+# Sign-off's wells check does not count the taps inside a partition's GDS,
+# so the top's GDS is checked here as well, partitions included.
+.PHONY: top-check-wells
+top-check-wells: top-final
+	klayout -zz -rd gds=$(TOP_DIR)/6_final.gds -rd report=$(TOP_DIR)/reports/wells.txt -r scripts/check_wells.py
 
+# hand-off views of the top, beside the partition's
 .PHONY: top-handoff
 top-handoff: top-final
-	@mkdir -p $(TOP_HANDOFF)
-	cp $(TOP_DIR)/6_final.gds $(TOP_HANDOFF)/mlse_monitor.gds
-	cp $(TOP_DIR)/6_final.v $(TOP_HANDOFF)/mlse_monitor.v
-	for corner in SS TT FF; do cp $(TOP_DIR)/6_final.spef $(TOP_HANDOFF)/mlse_monitor_$$corner.spef; done
-	for mode in func shift; do cp $(TOP_DIR)/6_final_$$mode.sdc $(TOP_HANDOFF)/mlse_monitor_$$mode.sdc; done
+	scripts/handoff.sh top $(HANDOFF_DIR) $(TOP_DIR) $(LANE_VIEWS_DIR)
 
 # The whole sign-off takes hours, so it is started by hand and not by CI.
 .PHONY: top-signoff

@@ -22,6 +22,7 @@ top_function=$!
 
 step flow_lane make ci-lane THREADS=5
 step top_early make top-ci-early THREADS=4
+step withdrawn make check-withdrawn-ci
 step top_floorplan make top-check-floorplan THREADS=4
 step project_tests tests/run_project_tests.sh tests/model_check.py tests/model_x_collision.sh \
   tests/lane_engines.sh tests/lane_latency.sh tests/top_four_state.sh

@@ -21,11 +21,14 @@ step lane_floorplan make lane-check-floorplan THREADS=$threads
 step top_floorplan make top-check-floorplan TOP_CHECK_DB=build/mlse_monitor/6_final.odb THREADS=$threads
 step lane_cells scripts/check_cells.py --planned 26000 build/mlse_lane/6_final.v
 step top_cells scripts/check_cells.py --planned 14000 build/mlse_monitor/6_final.v
-step withdrawn make check-withdrawn
+step handoff make handoff THREADS=$threads
+step lane_lef make check-lane-lef
+step withdrawn make check-withdrawn-all
 step lane_scan tests/scan_shift.sh lane
 step top_scan tests/scan_shift.sh top
 step project_tests tests/run_project_tests.sh tests/flat_timing.sh tests/model_check.py \
-  tests/model_x_collision.sh tests/lane_engines.sh tests/lane_latency.sh tests/top_four_state.sh
+  tests/model_x_collision.sh tests/lane_engines.sh tests/lane_latency.sh tests/top_four_state.sh \
+  scripts/check_abstract_timing.sh
 
 echo "signoff: $passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -462,6 +462,29 @@ module mlse_lane_tb;
     full_rate = full_rate && offer && feed_mode == FEED_FULL;
   end
 
+  // update latency at the ports. At full rate the last event of a capture
+  // leaves the survivor in cycle 91 of the last counted segment, and cap_idle
+  // is high from the cycle after its counter write.
+  localparam longint LAST_EXIT = 91;
+  localparam longint LATENCY_LIMIT = 6;
+  longint latency_exit = NEVER;
+  longint latency_worst = -1;
+  int     latency_epoch = -1;
+  int     latency_segment = -1;
+
+  always @(negedge clk) begin
+    if (counted_segments.size() > 0
+        && (counted_segments[$] != latency_segment || capture_epoch != latency_epoch)) begin
+      latency_segment = counted_segments[$];
+      latency_epoch = capture_epoch;
+      latency_exit = (full_rate && NUM_ENGINES == 4) ? segment_first[latency_segment] + LAST_EXIT : NEVER;
+    end
+    if (latency_exit != NEVER && cap_idle === 1'b1) begin
+      if (cycle - latency_exit > latency_worst) latency_worst = cycle - latency_exit;
+      latency_exit = NEVER;
+    end
+  end
+
   // test steps
   task automatic tick(input int cycles = 1);
     repeat (cycles) @(negedge clk);
@@ -581,6 +604,12 @@ module mlse_lane_tb;
     $display("FIGURE updates_per_cycle %0.3f", real'(design_total) / real'(window_cycles));
     $display("FIGURE dropped_updates %0d", dropped);
     $display("FIGURE beats_per_cycle %0.3f", real'(window_beats) / real'(window_cycles));
+    $display("FIGURE update_latency_max %0d", latency_worst);
+    if (latency_worst < 0) begin
+      fail("no update latency measured in the workload");
+    end else if (latency_worst > LATENCY_LIMIT) begin
+      fail($sformatf("update latency of %0d cycles", latency_worst));
+    end
   endtask
 
   task automatic test_gaps();
