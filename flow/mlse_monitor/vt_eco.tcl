@@ -97,7 +97,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   if {$setup_after < $setup_before} {
     foreach change $changes {
       lassign $change name master
-      replace_cell [get_cells $name] [get_lib_cells */$master]
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
     }
     puts [format "vt_eco: pass %d took setup from %.1f to %.1f ps and was taken back: %s" \
       $pass $setup_before $setup_after $changes]
@@ -112,7 +112,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     lassign $change name master
     set worst [get_property [get_pins -of_objects [get_cells $name] -filter "direction==output"] slack_min]
     if {$worst < $hold_margin} {
-      replace_cell [get_cells $name] [get_lib_cells */$master]
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
       incr reverted
     }
   }
