@@ -6,6 +6,13 @@ concrete cases through it. Each row gives the failing case, its severity, the
 fix that the specification now carries, and the test or run that covers it.
 Findings P1 to P5 come from a second reading of the plan.
 
+Findings U1 to U10 come from a reading of the later change to the top's RTL
+(the column stages and the two-level result read) against the specification,
+by someone who did not write it. Rows whose case holds say so and need no fix.
+Where reading did not settle a case, it was simulated on the top testbench with
+added checks and runs. Those review simulations are not project tests, and a
+row that rests on one alone says so.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 30 22
@@ -142,3 +149,119 @@ Findings P1 to P5 come from a second reading of the plan.
      - A per-lane stop command ends the capture as incomplete and restarts
        the segment phase.
      - Top testbench run ``stop``; lane testbench run ``stop``
+   * - U1
+     - The keep attribute holds the four copies of ``reset_n`` and
+       ``address`` apart, but ``core_active`` of the command receiver is also
+       a register loaded with the synchronizer's output. Synthesis with the
+       flow's script merges it into ``gen_column[3].reset_n``, so the 7,242
+       flip-flops are 450 new registers less this one. The placement step
+       then moves that register and the 28 cells within three levels after
+       it in the synthesized netlist, among them the AXI slave's logic that
+       reads ``core_active``, beside column 3's west pins, about 650 um from
+       the AXI ports.
+     - minor
+     - Put the keep attribute on the command receiver's verdict register as
+       well. Synthesis then keeps 7,243 flip-flops, and
+       ``gen_column[3].reset_n`` drives only the partitions' reset.
+     - Review synthesis only, not a project test
+   * - U2
+     - Both lanes of one column returning in one cycle, which would corrupt
+       the ORed word. This holds. ``rd_req`` is one register that is one-hot
+       or zero, and all eight partitions leave and enter reset on the same
+       edge and have the same read latency, so their ``rd_valid`` are one-hot
+       too, also after a reset of either domain. A column stage must never
+       get a reset delay of its own.
+     - none
+     - None needed.
+     - Top testbench run ``all_lanes`` (lane 0 read raw while lane 1 is read
+       out), which fails when a stage passes a word without its
+       ``rd_valid``. A review check found both lanes of a column valid in no
+       cycle of any run.
+   * - U3
+     - A start accepted as the core leaves reset. A start whose handshake is
+       on the last edge with ``rst_n`` low is answered ``OKAY``, and its
+       ``cap_clear`` reaches the partition on the partition's first edge with
+       ``rst_n`` high, with no margin. One edge earlier it is answered
+       ``SLVERR``. This holds.
+     - none
+     - None needed. A further delay of the partitions' reset must be matched
+       on ``cap_clear``, as the specification states.
+     - Top testbench run ``core_reset`` (starts at release edges -6 to 5).
+       With the partitions' reset delayed one more edge, it fails with 16
+       wrong results on the start at edge -1.
+   * - U4
+     - Core reset asserted in traffic. On its first edge the top already
+       masks ``lane_ready``, but the partition still sees ``rst_n`` high, so a
+       partition with ``smp_valid`` and ``smp_ready`` high takes one beat
+       that the port never handed over. The partition's reset discards it on
+       the next edge, and histogram contents are undefined after a core
+       reset, so nothing is seen at the ports.
+     - none
+     - None needed.
+     - Review simulation only, not a project test. The partition's accept
+       and the port handshake differ on that edge alone, once a lane and
+       reset.
+   * - U5
+     - ``lane_ready`` while a partition is in reset. Because the mask stays
+       on the synchronizer's output, ``lane_ready`` is never high while a
+       partition's ``rst_n`` is low, and after a release it rises after the
+       fourth edge with ``rst_n`` high. This holds.
+     - none
+     - None needed.
+     - Top testbench run ``core_reset`` (the edge of ``lane_ready`` after
+       each release, and ``lane_ready`` low while ``rst_n`` is low)
+   * - U6
+     - Core reset during a raw read, 0 to 19 cycles after its address, for 1
+       to 3 cycles, then raw reads of both lanes of the column from the first
+       cycle after it ends. A column's ``valid`` left from before the reset
+       is high at most until the edge after the partitions' reset, when the
+       readout engine is still idle. The read is answered ``SLVERR`` when
+       the reset comes while it waits and ``OKAY`` when it comes later, and
+       the reads after the reset return the right words. This holds.
+     - none
+     - None needed.
+     - Top testbench run ``core_reset`` (two raw reads cut by a core reset).
+       Review simulation of the sweep, with a check that every word the
+       readout engine takes comes from its own request six edges earlier.
+   * - U7
+     - Core reset 0 to 139 cycles into a readout, with raw reads of the other
+       lane of the column beside it. ``STATUS`` clears, the lane's results
+       return to their reset values, the raw reads return the right words,
+       and a later capture of the lane is correct. This holds.
+     - none
+     - None needed in the RTL. The testbench has no core reset during a
+       readout and should gain one.
+     - Review simulation only, not a project test
+   * - U8
+     - AXI reset alone during a raw read, 0 to 19 core cycles after its
+       address, which covers the two longer cycles of the core's wait, then a
+       raw read in the first cycle after the reset ends. Reads are cancelled
+       up to 15 cycles and answered from 16, and the read after the reset
+       returns its own word. This holds.
+     - none
+     - None needed.
+     - Top testbench run ``axi_reset`` (0 to 3 cycles), and a review
+       simulation of the sweep
+   * - U9
+     - Stop during capture, and the read timing. ``cap_stop`` and
+       ``cap_idle`` are not staged, and a stop does not touch the partition's
+       read pipeline. ``done`` rose 139 edges after ``cap_idle`` for every
+       lane served alone, raw reads took 7 AXI cycles with the readout idle,
+       and other reads 2. A result read of one lane while another lane's
+       results are written returns its own entry, because the second level
+       is ready one core edge before the AXI slave samples it. This holds.
+     - none
+     - None needed.
+     - Top testbench runs ``stop`` and ``all_lanes``, with the testbench's
+       checks of the edge of ``done`` and of the raw read latency
+   * - U10
+     - Test mode. Each partition's ``rst_n`` follows the reset pin directly,
+       as the top's core reset does, and ``lane_ready`` stays low while the
+       pin is low. In the synthesized netlist the partitions' reset is a
+       function of ``test_mode``, the stage's register and the pin alone, so
+       no path runs from the synchronizer through the bypass to the
+       partitions while the flow leaves ``test_mode`` free.
+     - none
+     - None needed.
+     - Review simulation in test mode and review synthesis, not project
+       tests

@@ -100,7 +100,7 @@ layer from M1 to M7. Only the M8 and M9 supply straps cross it.
 Supply
 ------
 
-The supply pins are the top's M9 straps: 160 straps of 1.4 um for each of
+The supply pins are the top's M9 straps: 160 straps of 1.5 um for each of
 ``VDD`` and ``VSS``, alternating every 2.5 um across the whole width and
 running the full height of the core. The top's drop runs model each bump as feed points on the M9 straps under its 16 um pad, at a
 50 um pitch for each rail, so the chip must give at least that bump density

@@ -25,8 +25,10 @@ Clocks and resets
    * - ``rst_n``
      - both
      - Core reset, active low. At the top it is asynchronous and is released
-       through a two-stage synchronizer on ``clk``; at the partition it is
-       the synchronous output of that synchronizer.
+       through a two-stage synchronizer on ``clk``. At the partition it is
+       the synchronizer's output registered once more in the stage of the
+       partition's column, so a partition enters and leaves reset one core
+       cycle after the top's own core logic.
    * - ``s_axi_aresetn``
      - top
      - AXI reset, active low, asynchronous, released through a two-stage
@@ -97,6 +99,12 @@ A beat is accepted on lane ``i`` at a rising edge of ``clk`` where
 while the core domain is in reset, and otherwise high except while the lane
 would overwrite a beat that its engine has not read. With four engines and
 ``lane_valid`` high in every cycle, ``lane_ready`` stays high.
+
+``lane_ready`` falls as soon as ``rst_n`` falls. After ``rst_n`` rises it
+stays low until the partition has left reset, which is at the earliest after
+the fourth rising edge of ``clk`` at which ``rst_n`` is high: two edges for
+the synchronizer, one for the column stage and one for the partition's ready
+register.
 
 Lane partition ports
 --------------------
@@ -203,9 +211,15 @@ later one is discarded. ``cap_idle`` is high in the cycle after the stop.
 ``smp_ready`` is a register output, so no path runs from a partition input to
 ``smp_ready``. It is low after every edge that samples ``rst_n`` low and high
 after the first edge that samples it high again. The top masks it with the
-core reset, so ``lane_ready`` is low in every cycle in which the core domain
-is in reset. Otherwise ``smp_ready`` falls only while the next beat would
-overwrite a beat that an engine, the warm-up or the look-ahead has not read.
+output of the core reset synchronizer, which falls with the top's ``rst_n``
+two edges before ``smp_ready`` does, so ``lane_ready`` is low in every cycle
+in which the core domain is in reset. Otherwise ``smp_ready`` falls only while
+the next beat would overwrite a beat that an engine, the warm-up or the
+look-ahead has not read.
+
+The top reaches each partition's ``rst_n``, ``rd_req`` and ``rd_addr``, and
+takes its ``rd_valid`` and ``rd_data``, through the registers of the stage of
+its column. The partition timing above holds at the partition's pins.
 
 Capture timing at full rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -363,10 +377,11 @@ and the data handshake of the ``CONTROL`` write (edge 0). The partition samples
 ``cap_clear`` at edge 4 and copies its configuration there. The window then
 covers the beats accepted at edges 71 to ``70 + DWELL``: a segment whose first
 beat is accepted at one of these edges is counted if the rule of the
-specification allows it, and a dwell of 0 counts nothing. ``done`` rises 137 cycles after the first edge
+specification allows it, and a dwell of 0 counts nothing. ``done`` rises 139 cycles after the first edge
 at which the drained lane shows ``cap_idle`` high (one grant cycle, 128
-reads, the read latency and the reduction pipeline), plus 137 cycles for each
-lane that the readout engine serves first. The results are written before
+reads, the partition's read latency and the column stage's two registers, and
+the reduction pipeline), plus 139 cycles for each lane that the readout engine
+serves first. The results are written before
 ``done`` rises. ``done`` is held for at least two core cycles, so the AXI
 side sees every rise even when the lane is started again at once.
 
@@ -408,12 +423,13 @@ performed first, so the read returns the value that the write leaves.
    * - Read, other than a raw counter
      - 2
    * - Raw counter read
-     - 6, longer while the readout engine reads another lane, and never
+     - 7, longer while the readout engine reads another lane, and never
        more than 64
 
 Results and ``STATUS`` are core-domain state that AXI reads directly; a read
 of a lane's results while it is capturing or in readout returns unspecified
-data.
+data. A result read returns the entry as it stands after the first core edge
+that follows the address handshake.
 
 Resets of one domain
 --------------------
@@ -429,7 +445,8 @@ accepts a transfer while the logic behind it is in reset.
    * - Core reset alone
      - Every lane returns to idle with ``done`` and ``incomplete`` low and
        its results at their reset values (empty, bin 0, count 0).
-       ``lane_ready`` is low during the reset. Histogram contents are
+       ``lane_ready`` is low during the reset and until the partitions have
+       left it, one core cycle after the top's own logic. Histogram contents are
        undefined until the next start clears them. The AXI configuration
        is kept. An AXI access that waits on the core ends with ``SLVERR``.
        ``IRQ_STATUS`` keeps its bits, and the fall of ``done`` sets none.
@@ -443,7 +460,10 @@ accepts a transfer while the logic behind it is in reset.
        normally.
    * - Access in the first cycle after a reset
      - Served normally, with the ready outputs possibly low for a bounded
-       number of cycles while the core side finishes any cancelled read.
+       number of cycles while the core side finishes any cancelled read. A
+       start answered ``OKAY`` as the core leaves reset is carried out, since
+       its ``cap_clear`` reaches the partition no earlier than the first edge
+       at which the partition samples its ``rst_n`` high.
 
 Conflicts
 ---------

@@ -185,6 +185,13 @@ The results are kept in core registers that AXI reads directly. A lane reports
 done only after its results are written. One readout engine serves the lanes
 in turn, the lowest lane number first when several wait.
 
+The read select of the results is copied from the AXI address register into
+the core domain and then used in two levels. The first picks one word for each
+column of partitions out of that column's 32 entries, and the second picks
+the column. Each level ends in a register, so the word is ready three core
+edges after the address register changes and one edge before the AXI slave
+samples it.
+
 A stop ends a capture without waiting for more samples. The lane discards
 every event not yet written, its segment phase restarts at the next accepted
 beat, and its readout runs on the counters as they stand. Such a result is
@@ -211,16 +218,51 @@ the lane is therefore corrected to 48,000 cells, which lies within the
 sign-off's planned 52,000, and the engine count stays at 4. The top's own
 logic synthesizes to 17,771 cells (commit 68258b4) against the estimate of
 14,000, most of them the 4,736 result bits, their read select and 2,471
-buffers.
+buffers. With the column stages and the two-level read select (see RTL
+freeze) it synthesizes to 18,528 cells against the routed partition's
+views, of which 7,243 are flip-flops, 450 more than before.
 
 RTL freeze
 ----------
 
-The RTL of both levels is frozen as of commit 91c109d, its last change. At
-the lane's 50% starting utilization the partition is 147.80 x 123.93 um, and
-the top outline that follows from it (see Top floorplan) is
-803.58 x 267.86 um, 215,247 um2. A later change of the RTL needs a reason from
-a report, a review finding or a failing test, and its run record names it.
+The RTL of both levels was frozen as of commit 91c109d. At the lane's 50%
+starting utilization the partition is 147.80 x 123.93 um, and the top outline
+that follows from it (see Top floorplan) is 803.58 x 267.86 um, 215,247 um2.
+A later change of the RTL needs a reason from a report, a review finding or a
+failing test, and its run record names it.
+
+The lane's RTL is unchanged since. The top's RTL was changed once more after
+the first routed top (V1), for the timing figures below. No port, partition
+budget or outline moves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Report
+     - Figure
+   * - Core reset of each column's partitions registered in the column stage
+     - Top placement T1, and flat timing on V1 (functional mode, SS)
+     - The reset reached ``u_lane7`` 691 ps after the clock against the
+       400 ps budget (T1). Flat setup -82.7 ps, from the core reset
+       synchronizer into lane 7's clock gate enables (V1).
+   * - ``rd_req`` and ``rd_addr`` registered in the column stage
+     - Flat timing on V1 (functional mode, SS)
+     - -65.4 ps, from the readout engine's ``rd_addr[2]`` to lane 7's read
+       address register
+   * - Returned words registered in the column stage
+     - Route stage R7, and the final layout of E3 (functional mode, SS)
+     - -66.7 ps from ``u_lane6/rd_valid`` to ``return_data`` (R7), and
+       -137.1 ps from ``u_lane4/rd_valid`` to ``return_data[17]`` (E3)
+   * - Result read select in two registered levels
+     - Sign-off run S-top1 on V1 (functional mode, SS)
+     - -29.1 ps from ``select[5]`` to ``read_word[11]``, 11 endpoints
+
+The port-register skew of S-top1 (249.7 ps in ``axi_clk`` and 80.8 ps in
+``clk``) is not an RTL matter. Both registers over the limit are ends of the
+top's scan chains behind clock gates (``scan_out[0]`` and ``scan_in[1]``),
+and every register that takes AXI data from a port is already on the free
+running clock.
 
 Lane floorplan
 --------------
@@ -266,6 +308,12 @@ the mean clock arrival at the partition's registers.
      - the same 240 ps of wire, and 260 ps for the top's input logic and
        setup
 
+The budgets stay as derived, for the partition's own sign-off. At the top,
+``rst_n``, ``rd_req``, ``rd_addr``, ``rd_valid`` and ``rd_data`` run between
+the partition and the stage of its column (see Column stages), so they use
+only a short wire of these budgets. The configuration and capture control
+inputs and ``cap_idle`` run to the band.
+
 Top floorplan
 -------------
 
@@ -284,11 +332,63 @@ The lane ports sit on the south edge in lane order under their columns, the
 AXI ports and ``irq`` on the west edge, and the clocks, resets and test ports
 on the north edge. The top routes signals on M1 to M7. Its M8 and M9 mesh
 carries the supply over the whole outline and the keep-out: M8 straps of
-0.6 um in pairs centred on each partition row at a 9.565 um pitch, so that
+1.8 um in pairs centred on each partition row at a 9.565 um pitch, so that
 each partition's M5 straps are joined at most 10 um apart, and M9 straps of
-1.4 um every 2.5 um. The M8 straps are kept narrow because the via stacks
-under them block the M6 tracks that carry the nets to the far partitions. Each bump is modelled by feed points on the M9 straps
-under its 16 um pad, at 50 um pitch for each rail.
+1.5 um every 2.5 um. The via stacks from M8 down to M5 are held to eight
+cut rows (0.6 um), because they block the M6 and M7 tracks that carry the
+nets to the far partitions across their height. Each bump is modelled by
+feed points on the M9 straps under its 16 um pad, at 50 um pitch for each
+rail.
+
+Column stages
+~~~~~~~~~~~~~
+
+Each column of partitions has a stage of registers that is placed beside the
+column's west pins. It carries the signals whose paths to the far columns did
+not fit the partition's port budgets. Paths between the band and a stage take
+a whole core period. The registers of column ``c`` are in the generate block
+``gen_column[c]`` of ``mlse_monitor``, so a placement script finds them by
+name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - Content
+   * - ``reset_n``
+     - 1
+     - Core reset of lanes ``2c`` and ``2c+1``, one cycle after the synchronizer
+   * - ``request``
+     - 2
+     - ``rd_req`` of the two lanes
+   * - ``address``
+     - 7
+     - ``rd_addr``, a copy for the column
+   * - ``valid``
+     - 2
+     - ``rd_valid`` of the two lanes
+   * - ``word``
+     - 68
+     - ``rd_data`` of the lane that returned a word, and 0 when neither did
+
+The readout engine raises at most one read request a cycle, so the two
+partitions of a column never return a word in the same cycle and the stage
+ORs their words, each gated by its ``rd_valid``. A read request reaches the
+partition one cycle after the readout engine issues it, and the word reaches
+the engine one cycle after the partition returns it. The interface gives the
+resulting timing of raw counter reads and of ``done``.
+
+The partitions enter and leave reset one core cycle after the top's own core
+logic. A capture scheduler can act on a start at the first edge after the
+top's core logic leaves reset, and its ``cap_clear`` is a register, so the
+earliest ``cap_clear`` reaches a partition at the first edge at which the
+partition samples ``rst_n`` high. A partition takes a ``cap_clear`` on that
+edge. A further delay of the partitions' reset therefore needs the same delay
+on ``cap_clear``. ``lane_ready`` is masked by the synchronizer's output and
+not by the column stage, because the stage would leave it high for one edge
+after ``rst_n`` falls. In test mode the stage passes the reset pin through,
+as the synchronizer does.
 
 Clocking
 --------
@@ -315,9 +415,10 @@ partition). The partitions hang on a tree of their own from a buffer beside
 the clock port, with one branch a column, and both trees are levelled at SS
 against the mean arrival at the top's core registers. The AXI tree is
 levelled against the same mean, because every crossing between the domains
-is a timed path. The core reset leaves its synchronizer in the middle
-channel and reaches the partitions through its own copy of the bypass gate,
-so that it meets the partitions' 400 ps input budget.
+is a timed path. The core reset reaches the partitions from the column
+stages, so its path from the synchronizer to the far column has a whole
+period, and the partitions' 400 ps input budget covers only the wire from the
+stage to the pins.
 
 Timing is judged at the slow corner (SS, 0.63 V, 100 C) for setup and at the
 fast corner for hold, with 35 ps of setup and 8 ps of hold uncertainty, a 5%
@@ -349,5 +450,6 @@ have an asynchronous clear. The lane has four chains stitched by location,
 and the top has four of its own; lane ``i``'s chain ``c`` is on the top's
 ``scan_in`` and ``scan_out`` bit ``4 + 4i + c``. Clock gates are ``ICGx1``
 cells behind a wrapper whose test enable is ``scan_en``, so they pass the
-clock in shift mode. In test mode each reset synchronizer passes its pin
-directly.
+clock in shift mode. In test mode each reset pin drives its resets directly,
+past the synchronizer and, for the partitions, past the column stage. The
+column stages' registers are scan flops in the top's chains.

@@ -12,29 +12,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 # a site free on either side of every cell, as in placement
 set_placement_padding -global -left 1 -right 1
 
-# Once the tree is balanced, the core reset leaves the synchronizer about as
-# late as the partitions' registers are clocked, so its path to the far
-# column must fit the partition's 400 ps input budget. The partitions get a
-# copy of the gates between the synchronizer and their reset pins, without
-# the buffers of the top's reset tree, and the synchronizer's output stage
-# moves with the copy to the middle channel, halfway between the west and
-# east partition pins. The top's own registers have a whole period for their
-# reset.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set lane_insts [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "mlse_lane" ? $inst : [continue]}
 }]
-set reset_pins [lmap inst $lane_insts {$inst findITerm rst_n}]
-
-estimate_parasitics -placement
-set reset_path [lindex [find_timing_paths -from [all_registers -clock clk] -through [get_pins u_lane7/rst_n] \
-  -path_delay max] 0]
-set path_pins {}
-foreach point [get_property $reset_path points] {
-  lappend path_pins [sta::sta_to_db_pin [get_property $point pin]]
-}
-set reset_flop [[lindex $path_pins 0] getInst]
 
 proc unbuffered {net} {
   while {1} {
@@ -51,54 +33,34 @@ proc unbuffered {net} {
   }
 }
 
-set middle_x [expr {round([tcl::mathfunc::min {*}[lmap pin $reset_pins {lindex [$pin getAvgXY] 1}]] / 2.0 + \
-  [tcl::mathfunc::max {*}[lmap pin $reset_pins {lindex [$pin getAvgXY] 1}]] / 2.0)}]
+# The core reset's synchronizer masks every lane_ready port and feeds the
+# column stages, so its output stage moves to the middle channel, halfway
+# between the west and east partition pins. In the band, placement left
+# lane_ready[7] at -174 ps.
+set reset_flop ""
+foreach inst [$block getInsts] {
+  if {[string match {u_core_reset_sync.stage\\\[1\\\]*} [$inst getName]]} {
+    set reset_flop $inst
+  }
+}
+if {$reset_flop eq ""} {
+  error "cts: no output stage of the core reset synchronizer"
+}
+set reset_pins [lmap inst $lane_insts {$inst findITerm rst_n}]
+set pin_xs [lmap pin $reset_pins {lindex [$pin getAvgXY] 1}]
+set middle_x [expr {round(([tcl::mathfunc::min {*}$pin_xs] + [tcl::mathfunc::max {*}$pin_xs]) / 2.0)}]
 set south_top [tcl::mathfunc::min {*}[lmap inst $lane_insts {[$inst getBBox] yMax}]]
 set north_bottom [tcl::mathfunc::max {*}[lmap inst $lane_insts {[$inst getBBox] yMin}]]
 set middle_y [expr {($south_top + $north_bottom) / 2}]
 $reset_flop setLocation $middle_x $middle_y
 $reset_flop setPlacementStatus PLACED
 
-set previous [[lindex $path_pins 0] getNet]
-set copies {}
-foreach pin [lrange $path_pins 1 end] {
-  set inst [$pin getInst]
-  set master [$inst getMaster]
-  if {![$pin isInputSignal] || [string match BUF* [$master getName]] || [$master getName] eq "mlse_lane"} continue
-  set copy [odb::dbInst_create $block $master lane_reset_[llength $copies]]
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set input [$copy findITerm [[$iterm getMTerm] getName]]
-    if {[$iterm getMTerm] eq [$pin getMTerm]} {
-      $input connect [unbuffered $previous]
-    } else {
-      $input connect [unbuffered [$iterm getNet]]
-    }
-  }
-  set previous [odb::dbNet_create $block lane_reset_n_[llength $copies]]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      [$copy findITerm [[$iterm getMTerm] getName]] connect $previous
-    }
-  }
-  $copy setLocation $middle_x $middle_y
-  $copy setPlacementStatus PLACED
-  lappend copies $copy
-}
-set top_reset [unbuffered [[lindex $reset_pins 0] getNet]]
-set lane_reset $previous
-foreach pin $reset_pins {
-  $pin disconnect
-  $pin connect $lane_reset
-}
-puts "cts: the partitions' reset runs from [$reset_flop getName] through [lmap copy $copies {[$copy getMaster] getName}]"
-
 # Each lane_ready port is the partition's smp_ready gated by the core reset.
 # Placement put the gate in the band, so the path crossed the die twice. The
 # gate moves beside the partition's pin and drives the port's buffer
-# directly. Its reset input is taken from the partitions' copy of the reset
-# in the middle channel, since the top's own reset tree starts in the band
-# and reached the far column 140 ps late.
+# directly. Its reset input leaves the buffers of the top's reset tree and
+# joins the tree's root, beside the synchronizer in the middle channel: at
+# the tree's leaves the far ports missed by 715 ps after the tree.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -121,11 +83,10 @@ foreach lane $lane_insts {
     if {[$iterm isInputSignal] && [unbuffered [$iterm getNet]] eq [$ready_pin getNet]} {
       $iterm disconnect
       $iterm connect [$ready_pin getNet]
-    } elseif {[$iterm isInputSignal] && [unbuffered [$iterm getNet]] eq $top_reset} {
-      $iterm disconnect
-      $iterm connect $lane_reset
     } elseif {[$iterm isInputSignal]} {
-      error "cts: [$gate getName] has an input that is neither smp_ready nor the core reset"
+      set reset_root [unbuffered [$iterm getNet]]
+      $iterm disconnect
+      $iterm connect $reset_root
     }
     if {[$iterm isOutputSignal]} {
       set gate_net [$iterm getNet]
@@ -137,6 +98,11 @@ foreach lane $lane_insts {
   lassign [$ready_pin getAvgXY] -> pin_x pin_y
   $gate setLocation $pin_x $pin_y
   $gate setPlacementStatus PLACED
+}
+set root_driver [net_driver $reset_root]
+if {$root_driver ne $reset_flop} {
+  $root_driver setLocation $middle_x $middle_y
+  $root_driver setPlacementStatus PLACED
 }
 
 # buffers that only fed the partitions

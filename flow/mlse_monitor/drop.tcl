@@ -20,14 +20,9 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# partitions at their planned power
-set lane_mw 34.0
 set lanes [lsort -dictionary [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "mlse_lane" ? [$inst getName] : [continue]}
 }]]
-foreach lane $lanes {
-  set_pdnsim_inst_power -inst $lane -power [expr {$lane_mw * 1e-3}]
-}
 
 # The top logic is not placed yet, so its power is spread evenly over the
 # well taps of the band between columns 0 and 1, which sit on every row.
@@ -112,40 +107,56 @@ foreach net {VDD VSS} {
   }
 }
 
+# The limit holds at the specification's planned 34 mW a partition. Sign-off
+# counts a partition at its abstract Liberty power plus 3 mW a macro, which
+# comes to 80.6 mW with the current views, and that figure is reported beside
+# it.
+set lane_mw_planned 34.0
+set lane_mw_signoff 80.6
+
 # typical supply, as in sign-off's drop check
 set supply 0.70
 set limit_pct 2.0
 set worst_pct 0.0
 set report [open $report_dir/drop.rpt w]
-puts $report "lanes: [llength $lanes] at $lane_mw mW, top logic: $top_mw mW over [llength $taps] taps"
-foreach net {VDD VSS} {
-  set nominal [expr {$net eq "VDD" ? $supply : 0.0}]
-  set vsrc $result_dir/$net.vsrc
-  set file [open $vsrc w]
-  foreach point [dict get $points $net] {
-    puts $file "[join $point {, }], 0.5, $nominal"
+foreach lane_mw [list $lane_mw_planned $lane_mw_signoff] {
+  foreach lane $lanes {
+    set_pdnsim_inst_power -inst $lane -power [expr {$lane_mw * 1e-3}]
   }
-  close $file
-  set count [llength [dict get $points $net]]
+  puts $report "lanes: [llength $lanes] at $lane_mw mW, top logic: $top_mw mW over [llength $taps] taps"
 
-  check_power_grid -net $net
-  set_pdnsim_net_voltage -net $net -voltage $nominal
-  analyze_power_grid -net $net -vsrc $vsrc -voltage_file $report_dir/drop_$net.csv
-  set worst_mv 0.0
-  set file [open $report_dir/drop_$net.csv]
-  gets $file
-  while {[gets $file line] >= 0} {
-    set drop [expr {abs([lindex [split $line ,] end] - $nominal) * 1e3}]
-    set worst_mv [expr {max($worst_mv, $drop)}]
+  foreach net {VDD VSS} {
+    set nominal [expr {$net eq "VDD" ? $supply : 0.0}]
+    set vsrc $result_dir/$net.vsrc
+    set file [open $vsrc w]
+    foreach point [dict get $points $net] {
+      puts $file "[join $point {, }], 0.5, $nominal"
+    }
+    close $file
+    set count [llength [dict get $points $net]]
+
+    check_power_grid -net $net
+    set_pdnsim_net_voltage -net $net -voltage $nominal
+    set voltages $report_dir/drop_${net}_${lane_mw}mW.csv
+    analyze_power_grid -net $net -vsrc $vsrc -voltage_file $voltages
+    set worst_mv 0.0
+    set file [open $voltages]
+    gets $file
+    while {[gets $file line] >= 0} {
+      set drop [expr {abs([lindex [split $line ,] end] - $nominal) * 1e3}]
+      set worst_mv [expr {max($worst_mv, $drop)}]
+    }
+    close $file
+    set pct [expr {100.0 * $worst_mv / 1e3 / $supply}]
+    if {$lane_mw == $lane_mw_planned} {
+      set worst_pct [expr {max($worst_pct, $pct)}]
+    }
+    puts $report [format "%s: %d feed points, worst drop %.2f mV (%.2f%% of %.2f V)" $net $count $worst_mv $pct $supply]
   }
-  close $file
-  set pct [expr {100.0 * $worst_mv / 1e3 / $supply}]
-  set worst_pct [expr {max($worst_pct, $pct)}]
-  puts $report [format "%s: %d feed points, worst drop %.2f mV (%.2f%% of %.2f V)" $net $count $worst_mv $pct $supply]
 }
 close $report
 puts [exec cat $report_dir/drop.rpt]
 
 if {$worst_pct > $limit_pct} {
-  error [format "static drop %.2f%% exceeds the top's share of %.1f%%" $worst_pct $limit_pct]
+  error [format "static drop %.2f%% at %.1f mW a partition exceeds the top's share of %.1f%%" $worst_pct $lane_mw_planned $limit_pct]
 }

@@ -60,3 +60,75 @@ proc place_interface_registers {pattern offset} {
   }
   return $moved
 }
+
+# The column stages of the core reset, the read request and the returned
+# words stand beside the west pins of their column's two partitions, in the
+# middle of the pins that each register serves, with the gates between them
+# and the pins. The reset stage reached u_lane7 at 691 ps in flat timing on
+# V1, against the partition's 400 ps input budget, when it stood in the band.
+proc column_pins {lanes field index} {
+  switch $field {
+    reset_n { return [lmap lane $lanes {$lane findITerm rst_n}] }
+    address { return [lmap lane $lanes {$lane findITerm "rd_addr\[$index\]"}] }
+    word { return [lmap lane $lanes {$lane findITerm "rd_data\[$index\]"}] }
+    request { return [list [[lindex $lanes $index] findITerm rd_req]] }
+    valid { return [list [[lindex $lanes $index] findITerm rd_valid]] }
+  }
+  error "no partition pin for column register field $field"
+}
+
+proc logic_between {iterm depth forward} {
+  set cells {}
+  if {$depth == 0 || [$iterm getNet] eq "NULL"} {
+    return $cells
+  }
+  foreach other [[$iterm getNet] getITerms] {
+    if {$forward ? ![$other isInputSignal] : ![$other isOutputSignal]} continue
+    set inst [$other getInst]
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master isSequential] || [string match ICG* [$master getName]]} continue
+    lappend cells $inst
+    foreach next [$inst getITerms] {
+      if {$forward ? [$next isOutputSignal] : [$next isInputSignal]} {
+        lappend cells {*}[logic_between $next [expr {$depth - 1}] $forward]
+      }
+    }
+  }
+  return $cells
+}
+
+proc place_column_registers {offset} {
+  set block [ord::get_db_block]
+  set placed 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp {^gen_column\[(\d)\]\.(reset_n|address|request|valid|word)(?:\[(\d+)\])?} $name -> column field index]} continue
+    if {![[$inst getMaster] isSequential]} continue
+    set lanes [list [$block findInst u_lane[expr {2 * $column}]] [$block findInst u_lane[expr {2 * $column + 1}]]]
+    set pins [column_pins $lanes $field $index]
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      lassign [$pin getAvgXY] -> pin_x pin_y
+      set box [[$pin getInst] getBBox]
+      lappend xs [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? $pin_x - $offset : $pin_x + $offset}]
+      lappend ys $pin_y
+    }
+    set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+    set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+    set cells [list $inst]
+    foreach iterm [$inst getITerms] {
+      if {$field in {reset_n address request} && [$iterm isOutputSignal]} {
+        lappend cells {*}[logic_between $iterm 3 1]
+      } elseif {$field in {word valid} && [[$iterm getMTerm] getName] eq "D"} {
+        lappend cells {*}[logic_between $iterm 2 0]
+      }
+    }
+    foreach cell [lsort -unique $cells] {
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+    }
+    incr placed
+  }
+  return $placed
+}

@@ -77,6 +77,7 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_
 source $::env(FLOW_DIR)/mlse_monitor/interface.tcl
 set moved [place_interface_registers {^(cap_clear|cap_enable|cap_stop|rd_req)$} [expr {2 * $dbu}]]
 puts "place: [llength $moved] registers placed beside their partition pins"
+puts "place: [place_column_registers [expr {2 * $dbu}]] column registers placed beside their partitions' pins"
 
 source $::env(FLOW_DIR)/mlse_monitor/scan_chains.tcl
 source $::env(FLOW_DIR)/mlse_monitor/fanout_tree.tcl

@@ -35,6 +35,9 @@ module mlse_command_receiver (
   assign stop_lanes = refuse ? 8'd0 : stop_rise;
 
   // verdict for the axi side
+  // core_active equals a column stage's reset register, so it is kept apart
+  // from them in synthesis
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       core_active <= 1'b0;

@@ -78,6 +78,12 @@ module mlse_monitor (
   logic [7:0]        rd_valid;
   logic [7:0][67:0]  rd_data;
 
+  logic [3:0]        lane_rst_n;
+  logic [7:0]        lane_rd_req;
+  logic [3:0][6:0]   lane_rd_addr;
+  logic [7:0]        column_valid;
+  logic [3:0][67:0]  column_data;
+
   logic              result_write;
   logic [2:0]        result_lane;
   logic [3:0]        result_pattern;
@@ -223,8 +229,8 @@ module mlse_monitor (
     .raw_hold       (raw_hold),
     .rd_req         (rd_req),
     .rd_addr        (rd_addr),
-    .rd_valid       (rd_valid),
-    .rd_data        (rd_data),
+    .column_valid   (column_valid),
+    .column_data    (column_data),
     .result_write   (result_write),
     .result_lane    (result_lane),
     .result_pattern (result_pattern),
@@ -253,14 +259,52 @@ module mlse_monitor (
     .read_word     (result_word)
   );
 
-  // a partition's ready is registered, so the reset masks it here from the
-  // first cycle of a core reset
+  // column stages
+  // registers beside each column's west pins carry the core reset, the read
+  // request and the returned words, so that no path to or from the far
+  // columns has to fit a partition's port budget. the partitions leave reset
+  // one cycle after the top's core logic.
+  for (genvar column = 0; column < 4; column++) begin : gen_column
+    logic        reset_n;
+    logic [1:0]  request;
+    logic [6:0]  address;
+    logic [1:0]  valid;
+    logic [67:0] word;
+
+    // equal in every column, held apart by the keep attribute
+    (* keep *)
+    always_ff @(posedge clk) begin
+      reset_n <= core_rst_n;
+      address <= rd_addr;
+    end
+
+    always_ff @(posedge clk) begin
+      request <= rd_req[2 * column +: 2];
+    end
+
+    // the readout engine raises one request a cycle at most, so the two
+    // lanes of a column never return together and their words can be ored
+    always_ff @(posedge clk) begin
+      valid <= rd_valid[2 * column +: 2];
+      word <= (rd_data[2 * column] & {68{rd_valid[2 * column]}}) | (rd_data[2 * column + 1] & {68{rd_valid[2 * column + 1]}});
+    end
+
+    // in test mode the pin passes through, as it does in the synchronizer
+    assign lane_rst_n[column] = test_mode ? core_rst_n : reset_n;
+    assign lane_rd_req[2 * column +: 2] = request;
+    assign lane_rd_addr[column] = address;
+    assign column_valid[2 * column +: 2] = valid;
+    assign column_data[column] = word;
+  end
+
+  // the mask stays on the synchronizer's output, which falls with rst_n,
+  // because a partition's ready falls only two edges later.
   assign lane_ready = lane_ready_raw & {8{core_rst_n}};
 
   // lane partitions
   mlse_lane u_lane0 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (lane_rst_n[0]),
     .smp_data      (lane_data[23:0]),
     .smp_valid     (lane_valid[0]),
     .smp_ready     (lane_ready_raw[0]),
@@ -270,8 +314,8 @@ module mlse_monitor (
     .cap_enable    (cap_enable[0]),
     .cap_stop      (cap_stop[0]),
     .cap_idle      (cap_idle[0]),
-    .rd_req        (rd_req[0]),
-    .rd_addr       (rd_addr),
+    .rd_req        (lane_rd_req[0]),
+    .rd_addr       (lane_rd_addr[0]),
     .rd_valid      (rd_valid[0]),
     .rd_data       (rd_data[0]),
     .scan_en       (scan_en),
@@ -282,7 +326,7 @@ module mlse_monitor (
 
   mlse_lane u_lane1 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (lane_rst_n[0]),
     .smp_data      (lane_data[47:24]),
     .smp_valid     (lane_valid[1]),
     .smp_ready     (lane_ready_raw[1]),
@@ -292,8 +336,8 @@ module mlse_monitor (
     .cap_enable    (cap_enable[1]),
     .cap_stop      (cap_stop[1]),
     .cap_idle      (cap_idle[1]),
-    .rd_req        (rd_req[1]),
-    .rd_addr       (rd_addr),
+    .rd_req        (lane_rd_req[1]),
+    .rd_addr       (lane_rd_addr[0]),
     .rd_valid      (rd_valid[1]),
     .rd_data       (rd_data[1]),
     .scan_en       (scan_en),
@@ -304,7 +348,7 @@ module mlse_monitor (
 
   mlse_lane u_lane2 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (lane_rst_n[1]),
     .smp_data      (lane_data[71:48]),
     .smp_valid     (lane_valid[2]),
     .smp_ready     (lane_ready_raw[2]),
@@ -314,8 +358,8 @@ module mlse_monitor (
     .cap_enable    (cap_enable[2]),
     .cap_stop      (cap_stop[2]),
     .cap_idle      (cap_idle[2]),
-    .rd_req        (rd_req[2]),
-    .rd_addr       (rd_addr),
+    .rd_req        (lane_rd_req[2]),
+    .rd_addr       (lane_rd_addr[1]),
     .rd_valid      (rd_valid[2]),
     .rd_data       (rd_data[2]),
     .scan_en       (scan_en),
@@ -326,7 +370,7 @@ module mlse_monitor (
 
   mlse_lane u_lane3 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (lane_rst_n[1]),
     .smp_data      (lane_data[95:72]),
     .smp_valid     (lane_valid[3]),
     .smp_ready     (lane_ready_raw[3]),
@@ -336,8 +380,8 @@ module mlse_monitor (
     .cap_enable    (cap_enable[3]),
     .cap_stop      (cap_stop[3]),
     .cap_idle      (cap_idle[3]),
-    .rd_req        (rd_req[3]),
-    .rd_addr       (rd_addr),
+    .rd_req        (lane_rd_req[3]),
+    .rd_addr       (lane_rd_addr[1]),
     .rd_valid      (rd_valid[3]),
     .rd_data       (rd_data[3]),
     .scan_en       (scan_en),
@@ -348,7 +392,7 @@ module mlse_monitor (
 
   mlse_lane u_lane4 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (lane_rst_n[2]),
     .smp_data      (lane_data[119:96]),
     .smp_valid     (lane_valid[4]),
     .smp_ready     (lane_ready_raw[4]),
@@ -358,8 +402,8 @@ module mlse_monitor (
     .cap_enable    (cap_enable[4]),
     .cap_stop      (cap_stop[4]),
     .cap_idle      (cap_idle[4]),
-    .rd_req        (rd_req[4]),
-    .rd_addr       (rd_addr),
+    .rd_req        (lane_rd_req[4]),
+    .rd_addr       (lane_rd_addr[2]),
     .rd_valid      (rd_valid[4]),
     .rd_data       (rd_data[4]),
     .scan_en       (scan_en),
@@ -370,7 +414,7 @@ module mlse_monitor (
 
   mlse_lane u_lane5 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (lane_rst_n[2]),
     .smp_data      (lane_data[143:120]),
     .smp_valid     (lane_valid[5]),
     .smp_ready     (lane_ready_raw[5]),
@@ -380,8 +424,8 @@ module mlse_monitor (
     .cap_enable    (cap_enable[5]),
     .cap_stop      (cap_stop[5]),
     .cap_idle      (cap_idle[5]),
-    .rd_req        (rd_req[5]),
-    .rd_addr       (rd_addr),
+    .rd_req        (lane_rd_req[5]),
+    .rd_addr       (lane_rd_addr[2]),
     .rd_valid      (rd_valid[5]),
     .rd_data       (rd_data[5]),
     .scan_en       (scan_en),
@@ -392,7 +436,7 @@ module mlse_monitor (
 
   mlse_lane u_lane6 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (lane_rst_n[3]),
     .smp_data      (lane_data[167:144]),
     .smp_valid     (lane_valid[6]),
     .smp_ready     (lane_ready_raw[6]),
@@ -402,8 +446,8 @@ module mlse_monitor (
     .cap_enable    (cap_enable[6]),
     .cap_stop      (cap_stop[6]),
     .cap_idle      (cap_idle[6]),
-    .rd_req        (rd_req[6]),
-    .rd_addr       (rd_addr),
+    .rd_req        (lane_rd_req[6]),
+    .rd_addr       (lane_rd_addr[3]),
     .rd_valid      (rd_valid[6]),
     .rd_data       (rd_data[6]),
     .scan_en       (scan_en),
@@ -414,7 +458,7 @@ module mlse_monitor (
 
   mlse_lane u_lane7 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (lane_rst_n[3]),
     .smp_data      (lane_data[191:168]),
     .smp_valid     (lane_valid[7]),
     .smp_ready     (lane_ready_raw[7]),
@@ -424,8 +468,8 @@ module mlse_monitor (
     .cap_enable    (cap_enable[7]),
     .cap_stop      (cap_stop[7]),
     .cap_idle      (cap_idle[7]),
-    .rd_req        (rd_req[7]),
-    .rd_addr       (rd_addr),
+    .rd_req        (lane_rd_req[7]),
+    .rd_addr       (lane_rd_addr[3]),
     .rd_valid      (rd_valid[7]),
     .rd_data       (rd_data[7]),
     .scan_en       (scan_en),

@@ -12,8 +12,8 @@ module mlse_readout_engine (
 
   output logic [7:0]       rd_req,
   output logic [6:0]       rd_addr,
-  input  logic [7:0]       rd_valid,
-  input  logic [7:0][67:0] rd_data,
+  input  logic [7:0]       column_valid,
+  input  logic [3:0][67:0] column_data,
 
   output logic             result_write,
   output logic [2:0]       result_lane,
@@ -154,15 +154,16 @@ module mlse_readout_engine (
 
   // returned words
   // raw reads and the readout never use one lane at the same time, so the
-  // returning lane tells whose word it is.
+  // returning lane tells whose word it is. a column's word is zero when
+  // neither of its lanes returns.
   always_comb begin
     return_merged = 68'd0;
-    for (int lane = 0; lane < 8; lane++) begin
-      return_merged = return_merged | (rd_data[lane] & {68{rd_valid[lane]}});
+    for (int column = 0; column < 4; column++) begin
+      return_merged = return_merged | column_data[column];
     end
   end
 
-  assign capture_readout = readout_active && rd_valid[readout_lane];
+  assign capture_readout = readout_active && column_valid[readout_lane];
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -170,7 +171,7 @@ module mlse_readout_engine (
       return_raw <= 1'b0;
     end else begin
       return_readout <= capture_readout;
-      return_raw <= (raw_state == RAW_WAIT) && rd_valid[raw_lane];
+      return_raw <= (raw_state == RAW_WAIT) && column_valid[raw_lane];
     end
   end
 

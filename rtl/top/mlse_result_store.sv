@@ -16,8 +16,8 @@ module mlse_result_store (
   logic [36:0]        entry_data;
   logic [127:0][36:0] entry;
   logic [7:0]         select;
-  logic [6:0]         select_entry;
-  logic [36:0]        selected;
+  logic [3:0][31:0]   column_word;
+  logic [1:0]         column_select;
 
   // one entry per lane and pattern
   always_comb begin
@@ -46,22 +46,36 @@ module mlse_result_store (
     select <= read_select;
   end
 
-  assign select_entry = select[7:1];
+  // first level, one word per column of partitions
+  for (genvar column = 0; column < 4; column++) begin : gen_column
+    logic [36:0] selected;
+    logic [31:0] word;
 
-  // an and-or over a one-hot select maps to far fewer cells than a mux tree
-  always_comb begin
-    selected = 37'd0;
-    for (int index = 0; index < 128; index++) begin
-      selected = selected | (entry[index] & {37{select_entry == 7'(index)}});
+    // an and-or over a one-hot select maps to far fewer cells than a mux tree
+    always_comb begin
+      selected = 37'd0;
+      for (int index = 0; index < 32; index++) begin
+        selected = selected | (entry[32 * column + index] & {37{select[5:1] == 5'(index)}});
+      end
     end
+
+    always_ff @(posedge clk) begin
+      if (select[0]) begin
+        word <= selected[31:0];
+      end else begin
+        word <= {23'd0, selected[32], 4'd0, selected[36:33]};
+      end
+    end
+
+    assign column_word[column] = word;
   end
 
+  // second level
+  // the word is ready three core edges after the axi address register
+  // changes, one edge before the axi slave samples it.
   always_ff @(posedge clk) begin
-    if (select[0]) begin
-      read_word <= selected[31:0];
-    end else begin
-      read_word <= {23'd0, selected[32], 4'd0, selected[36:33]};
-    end
+    column_select <= select[7:6];
+    read_word <= column_word[column_select];
   end
 
 endmodule

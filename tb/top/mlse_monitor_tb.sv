@@ -22,7 +22,13 @@ module mlse_monitor_tb;
   // the rise of done after the first beat of the last counted segment
   localparam int COPY_EDGE = 4;
   localparam int OPEN_EDGE = 71;
-  localparam int DONE_EDGE = 96 + 137;
+  localparam int DONE_EDGE = 96 + 139;
+
+  // raw counter response, in AXI cycles after the read handshake
+  localparam int RAW_READ_CYCLES = 7;
+
+  // lane_ready rises after this edge with rst_n high
+  localparam int READY_EDGE = 4;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -159,6 +165,9 @@ module mlse_monitor_tb;
   longint last_accept [LANES];
   bit     reset_seen;
   int     reset_ready_errors;
+  bit     release_pending;
+  longint release_cycle;
+  int     release_errors;
 
   // lane_ready under a stream that has offered a beat in every cycle since
   // the lane was last empty
@@ -208,6 +217,7 @@ module mlse_monitor_tb;
   logic [31:0] read_data;
   logic [1:0]  read_response;
   bit          read_completed;
+  int          read_latency;
 
   // captures
   bit          capture_active [LANES];
@@ -561,13 +571,15 @@ module mlse_monitor_tb;
     endtask
 
     static task read_transfer();
-      bit address_now;
-      int waited;
-      int delay;
+      bit     address_now;
+      int     waited;
+      int     delay;
+      longint first_valid;
 
       read_completed = 1'b0;
       read_response = 2'bxx;
       read_data = 'x;
+      read_latency = -1;
       next_drive();
       if (!s_axi_aresetn) begin
         return;
@@ -600,8 +612,16 @@ module mlse_monitor_tb;
 
       delay = ready_delay_max > 0 ? $urandom_range(ready_delay_max, 0) : 0;
       s_axi_rready = delay == 0;
+      first_valid = -1;
       forever begin
         axi_sample();
+
+        // the sample point before AXI edge n + 1 has cycle n, so the
+        // response rose at edge first_valid - 1
+        if (s_axi_rvalid === 1'b1 && first_valid < 0) begin
+          first_valid = cycle;
+          read_latency = int'(first_valid - 1 - read_accept) / 2;
+        end
         if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
           read_data = s_axi_rdata;
           read_response = s_axi_rresp;
@@ -832,21 +852,47 @@ module mlse_monitor_tb;
       end
     endtask
 
+    // a raw read takes exactly RAW_READ_CYCLES only while the readout
+    // engine is idle, which the bench knows from the lanes it has seen done
     static task read_results(int lane, bit raw);
+      bit quiet;
+      int slow_raw;
+      int raw_latency;
+
       for (int pattern = PATTERNS - 1; pattern >= 0; pattern--) begin
         read_register(result_address(lane, pattern), got_bin[lane][pattern]);
         read_register(result_address(lane, pattern) + 16'h4, got_count[lane][pattern]);
       end
+
+      quiet = 1'b1;
+      for (int other = 0; other < LANES; other++) begin
+        if (capture_active[other] && !capture_done_seen[other]) begin
+          quiet = 1'b0;
+        end
+      end
+      slow_raw = 0;
+      raw_latency = 0;
       got_raw[lane] = raw;
       if (raw) begin
         for (int counter = 0; counter < COUNTERS; counter++) begin
           read_register(raw_address(lane, counter), got_raw_low[lane][counter]);
+          if (quiet ? read_latency != RAW_READ_CYCLES : read_latency < RAW_READ_CYCLES || read_latency > AXI_TIMEOUT) begin
+            slow_raw++;
+            raw_latency = read_latency;
+          end
           if (counter % 37 == 0) begin
             read_register(raw_address(lane, counter) + 16'h4, got_raw_high[lane][counter]);
           end else begin
             got_raw_high[lane][counter] = '0;
           end
         end
+      end
+      if (quiet) begin
+        check(slow_raw == 0, $sformatf("%0d raw reads of lane %0d answered after %0d AXI cycles, expected %0d",
+                                       slow_raw, lane, raw_latency, RAW_READ_CYCLES));
+      end else begin
+        check(slow_raw == 0, $sformatf("%0d raw reads of lane %0d answered after %0d AXI cycles, expected %0d to %0d during a readout",
+                                       slow_raw, lane, raw_latency, RAW_READ_CYCLES, AXI_TIMEOUT));
       end
     endtask
 
@@ -1020,7 +1066,7 @@ module mlse_monitor_tb;
     endfunction
 
     // under a full stream cap_idle rises in cycle 96 of the last counted
-    // segment, and done of a lane served alone 137 cycles later. STATUS is
+    // segment, and done of a lane served alone 139 cycles later. STATUS is
     // sampled at the AXI edge next to that rise, 4 cycles after the read
     // handshake, and AXI edges have odd numbers.
     static task check_done_edge(int lane);
@@ -1281,6 +1327,8 @@ module mlse_monitor_tb;
       logic [1:0]  response;
       logic [1:0]  start_response;
       bit          completed;
+      longint      release_edge;
+      longint      offset;
 
       reset_both();
       stream_lanes(8'b0101_1110, 0);
@@ -1377,6 +1425,42 @@ module mlse_monitor_tb;
         check_done_edge(2);
         wait_done(8'h04, 2000);
         capture_active[2] = 1'b0;
+      end
+
+      // a start of lane 3 handshaken at every core edge from 6 before to 5
+      // after the first edge with rst_n high, which is release edge 0. the
+      // lane's histogram holds the last capture, so an accepted start whose
+      // clear the partition missed shows in its results.
+      write_register(dwell_address(3), 32'd64);
+      for (int step = 0; step < 12; step++) begin
+        make_room(8'h08, 800);
+        rst_n = 1'b0;
+        wait_cycles(8);
+        fork
+          begin
+            wait_cycles(6);
+            start_capture(8'h08, ANY_RESPONSE, start_response);
+          end
+          begin
+            wait_cycles(13 - step);
+            rst_n = 1'b1;
+            release_edge = cycle + 1;
+          end
+        join
+        offset = write_accept - release_edge;
+        $display("start at release edge %0d answered %b", offset, start_response);
+        check(start_response === OKAY || start_response === SLVERR, "start across the core reset release gave no valid response");
+        check(offset > -4 || start_response === SLVERR, $sformatf("start at release edge %0d was accepted", offset));
+
+        if (start_response === OKAY) begin
+          wait_done(8'h08, 2000);
+          finish_capture(3, 1'b0, $sformatf("start at release edge %0d", offset));
+        end else begin
+          wait_cycles(40);
+          read_register(STATUS, value);
+          check(value[3] === 1'b0 && value[11] === 1'b0 && value[24] === 1'b0,
+                $sformatf("STATUS %s after a refused start at release edge %0d", hex(value), offset));
+        end
       end
 
       // core reset while a raw read waits for its word
@@ -1856,12 +1940,25 @@ module mlse_monitor_tb;
         reset_ready_errors++;
         steps::check(1'b0, $sformatf("lane_ready is %b while rst_n is low", lane_ready));
       end
+      release_pending = 1'b1;
       for (int lane = 0; lane < LANES; lane++) begin
         lane_fresh[lane] = 1'b1;
         ready_seen[lane] = 1'b0;
         valid_steady[lane] = lane_valid[lane];
       end
     end else begin
+      // release of the core reset
+      if (release_pending) begin
+        release_pending = 1'b0;
+        release_cycle = cycle;
+      end
+      if (cycle - release_cycle <= READY_EDGE && release_errors < 4
+          && lane_ready !== (cycle - release_cycle == READY_EDGE ? 8'hFF : 8'h00)) begin
+        release_errors++;
+        steps::check(1'b0, $sformatf("lane_ready is %b after %0d edges with rst_n high, expected to rise after edge %0d",
+                                     lane_ready, cycle - release_cycle, READY_EDGE));
+      end
+
       for (int lane = 0; lane < LANES; lane++) begin
         // with four engines a lane that has been offered a beat in every
         // cycle since it was empty never lowers lane_ready
@@ -1971,6 +2068,9 @@ module mlse_monitor_tb;
     axi_reset_errors = 0;
     reset_seen = 1'b0;
     reset_ready_errors = 0;
+    release_pending = 1'b0;
+    release_cycle = -READY_EDGE - 1;
+    release_errors = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_case[lane] = lane;
       switch_case[lane] = -1;
