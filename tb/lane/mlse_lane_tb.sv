@@ -604,8 +604,11 @@ module mlse_lane_tb;
     $display("FIGURE updates_per_cycle %0.3f", real'(design_total) / real'(window_cycles));
     $display("FIGURE dropped_updates %0d", dropped);
     $display("FIGURE beats_per_cycle %0.3f", real'(window_beats) / real'(window_cycles));
-    $display("FIGURE update_latency_max %0d", latency_worst);
-    if (latency_worst < 0) begin
+    // the exit time is predicted for the design's four engines only
+    if (NUM_ENGINES == 4) begin
+      $display("FIGURE update_latency_max %0d", latency_worst);
+    end
+    if (NUM_ENGINES == 4 && latency_worst < 0) begin
       fail("no update latency measured in the workload");
     end else if (latency_worst > LATENCY_LIMIT) begin
       fail($sformatf("update latency of %0d cycles", latency_worst));
