@@ -455,16 +455,22 @@ tee -quiet -append -file $before_report \
 # Useful skew. A register whose inputs miss setup while its outputs have
 # slack to spare is clocked later, by a chain of the delay buffers above
 # between its leaf net and its clock pin, by the smaller of its miss and its
-# outputs' slack less a margin. The readout's capture of the partitions'
-# returned words and the result store's read word have most of a period
-# after them (+833 ps at the read word's output at placement T8), and long
-# wires around the keep-out before them. Registers with the same leaf net
-# and delay share one chain. It runs after slew repair: ahead of it, the
-# unrepaired slews had 1,135 registers ask for 2,273 buffers.
-proc skew_registers {margin max_count} {
+# outputs' slack less a margin. Registers with the same leaf net and delay
+# share one chain. It runs after slew repair: ahead of it, the unrepaired
+# slews had 1,135 registers ask for 2,273 buffers.
+# The port budgets count from the register nearest the mean clock arrival,
+# so that register is never delayed, and the worst misses are taken first
+# until the mean of each clock's registers would move by the budget. In P8,
+# without either, 3,715 registers took 11,429 buffers, the mean moved to
+# about 1,100 ps and the lane inputs missed by 272 ps.
+proc skew_registers {margin max_count mean_budget} {
+  set references [lmap key [array names ::clock_arrival::chosen] {lindex [split $key ,] 1}]
   set groups [dict create]
   foreach clock {clk axi_clk} {
-    foreach pin [register_clock_pins $clock] {
+    set pins [register_clock_pins $clock]
+    set candidates {}
+    foreach pin $pins {
+      if {[get_full_name $pin] in $references} continue
       set cell [get_cells -of_objects $pin]
       set input_slack 1e30
       set output_slack 1e30
@@ -485,19 +491,29 @@ proc skew_registers {margin max_count} {
       set gain [expr {min(-$input_slack, $output_slack - $margin)}]
       set count [expr {min($max_count, int($gain / $::buffer_delay))}]
       if {$count < 1} continue
+      lappend candidates [list $input_slack $count $pin]
+    }
+    set budget [expr {$mean_budget * [llength $pins] / $::buffer_delay}]
+    set spent 0
+    foreach candidate [lsort -real -index 0 $candidates] {
+      lassign $candidate slack count pin
+      if {$spent + $count > $budget} break
+      incr spent $count
       set iterm [sta::sta_to_db_pin $pin]
       dict lappend groups [list [[$iterm getNet] getName] $count] $iterm
     }
   }
   set registers 0
   set buffers 0
+  set delays 0
   dict for {key loads} $groups {
     lassign $key net count
     delay_loads $loads $count ${net}_skew [[[lindex $loads 0] getInst] getLocation]
     incr registers [llength $loads]
     incr buffers $count
+    incr delays [expr {$count * [llength $loads]}]
   }
-  return [list $registers $buffers]
+  return [list $registers $buffers $delays]
 }
 
 # repair after the tree
@@ -505,12 +521,14 @@ proc skew_registers {margin max_count} {
 # them are buffered by length.
 repair_design -max_wire_length 150
 set skew_report [open $report_dir/cts_skew.txt w]
+set core_before [core_mean]
 for {set round 0} {$round < 2} {incr round} {
-  lassign [skew_registers 60.0 16] registers buffers
+  lassign [skew_registers 60.0 16 5.0] registers buffers delays
   estimate_parasitics -placement
-  puts $skew_report [format "round %d: %d registers clocked later by %d buffers, setup %.1f ps" \
-    $round $registers $buffers [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  puts $skew_report [format "round %d: %d registers clocked later by %d buffers (%d buffer delays), setup %.1f ps" \
+    $round $registers $buffers $delays [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 }
+puts $skew_report [format "core registers' mean clock arrival at SS from %.1f to %.1f ps" $core_before [core_mean]]
 close $skew_report
 puts "cts: [move_out_of_keepout] skew buffers moved out of the keep-out and the strip"
 detailed_placement
