@@ -4,6 +4,19 @@
 # drives one such input alone, through buffers and inverters only, is placed
 # beside the partition's pin instead, so that the long wire moves to the
 # register's input, which has the whole period.
+# A cell moved out of the band leaves the band's group, since repair puts the
+# buffers of a grouped driver's nets in its region. In P8 the reset stage of
+# column 3 drove u_lane7/rst_n through four such buffers back at the band's
+# edge, 670 ps after its test multiplexer.
+proc place_beside {inst x y} {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    $group removeInst $inst
+  }
+}
+
 proc single_load_driver {net} {
   set driver ""
   set loads 0
@@ -52,8 +65,7 @@ proc place_interface_registers {pattern offset} {
         set x [expr {$pin_x + $offset}]
       }
       foreach inst $chain {
-        $inst setLocation $x $pin_y
-        $inst setPlacementStatus PLACED
+        place_beside $inst $x $pin_y
       }
       lappend moved [[lindex $chain end] getName]
     }
@@ -125,8 +137,7 @@ proc place_column_registers {offset} {
       }
     }
     foreach cell [lsort -unique $cells] {
-      $cell setLocation $x $y
-      $cell setPlacementStatus PLACED
+      place_beside $cell $x $y
     }
     incr placed
   }
