@@ -4,10 +4,8 @@
 # drives one such input alone, through buffers and inverters only, is placed
 # beside the partition's pin instead, so that the long wire moves to the
 # register's input, which has the whole period.
-# A cell moved out of the band leaves the band's group, since repair puts the
-# buffers of a grouped driver's nets in its region. In P8 the reset stage of
-# column 3 drove u_lane7/rst_n through four such buffers back at the band's
-# edge, 670 ps after its test multiplexer.
+# A cell moved out of the band leaves the band's group, so that repair does
+# not put its nets' buffers in the band's region.
 proc place_beside {inst x y} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
@@ -78,6 +76,10 @@ proc place_interface_registers {pattern offset} {
 # middle of the pins that each register serves, with the gates between them
 # and the pins. The reset stage reached u_lane7 at 691 ps in flat timing on
 # V1, against the partition's 400 ps input budget, when it stood in the band.
+# Timing-driven placement has already buffered the nets, so buffers between
+# a register and its pins come along without counting as a level of logic.
+# In P8 the buffers of column 3's reset stayed in the band, and the reset
+# ran 670 ps from the test multiplexer to u_lane7/rst_n.
 proc column_pins {lanes field index} {
   switch $field {
     reset_n { return [lmap lane $lanes {$lane findITerm rst_n}] }
@@ -100,9 +102,10 @@ proc logic_between {iterm depth forward} {
     set master [$inst getMaster]
     if {[$master getType] ne "CORE" || [$master isSequential] || [string match ICG* [$master getName]]} continue
     lappend cells $inst
+    set next_depth [expr {[string match BUF* [$master getName]] ? $depth : $depth - 1}]
     foreach next [$inst getITerms] {
       if {$forward ? [$next isOutputSignal] : [$next isInputSignal]} {
-        lappend cells {*}[logic_between $next [expr {$depth - 1}] $forward]
+        lappend cells {*}[logic_between $next $next_depth $forward]
       }
     }
   }
