@@ -146,3 +146,48 @@ proc place_column_registers {offset} {
   }
   return $placed
 }
+
+# The result store's entries and first-level words fill the band north of
+# the keep-out, and placement put the read select, the second-level select
+# and the read word beside the AXI slave to the south. The read path then
+# crossed the keep-out twice around its west side (-165.5 ps at placement
+# in P9, six detour buffers). These registers and the second-level mux move
+# to the first-level words, so that only the read word's path to the AXI
+# slave, which has a whole period, goes round the keep-out.
+proc place_read_registers {} {
+  set block [ord::get_db_block]
+  set xs {}
+  set ys {}
+  set moving {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_result_store\.gen_column\[\d\]\.word} $name]} {
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    } elseif {[regexp {^u_result_store\.(select|column_select|read_word)\[} $name -> field]} {
+      lappend moving $inst $field
+    }
+  }
+  if {![llength $xs] || ![llength $moving]} {
+    error "no read registers of the result store"
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  set cells {}
+  foreach {inst field} $moving {
+    lappend cells $inst
+    foreach iterm [$inst getITerms] {
+      if {$field eq "read_word" && [[$iterm getMTerm] getName] eq "D"} {
+        lappend cells {*}[logic_between $iterm 2 0]
+      } elseif {$field eq "column_select" && [$iterm isOutputSignal]} {
+        lappend cells {*}[logic_between $iterm 1 1]
+      }
+    }
+  }
+  foreach cell [lsort -unique $cells] {
+    place_beside $cell $x $y
+  }
+  return [llength [lsort -unique $cells]]
+}
