@@ -2,6 +2,7 @@ name,figure,value
 mlse_lane,bench_beats_per_cycle,1
 mlse_lane,bench_cycles,3524
 mlse_lane,bench_dropped_updates,0
+mlse_lane,bench_update_latency_max,4
 mlse_lane,bench_updates_per_cycle,4
 mlse_lane,cell_area_um2,7343.09
 mlse_lane,core_area_um2,17161.4

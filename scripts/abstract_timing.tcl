@@ -36,7 +36,13 @@ if {$flat} {
 
 set sta_recovery_removal_checks_enabled 1
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+source tests/flat_timing/port_reference.tcl
+if {$flat} {
+  read_sdc_with_references $::env(SDC_FILE) $::env(REFERENCE_FILE) $::env(WORK_DIR)
+} else {
+  read_sdc $::env(SDC_FILE)
+  write_port_references $::env(REFERENCE_FILE)
+}
 set_propagated_clock [all_clocks]
 
 # The top's constraints name no macro, so the partition's own macro derate is

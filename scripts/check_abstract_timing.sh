@@ -46,6 +46,7 @@ for corner in SS FF; do
       LANE_LIB="$views/mlse_lane_$corner.lib" LANE_NETLIST="$lane_netlist" TOP_NETLIST="$top_netlist" \
       PHYSICAL_CELLS="$work/physical_cells.v" LANE_SPEF="$views/mlse_lane_$corner.spef" \
       TOP_SPEF="$views/mlse_monitor_$corner.spef" SDC_FILE=constraints/mlse_monitor/func.sdc \
+      REFERENCE_FILE="$work/references_$corner.txt" WORK_DIR="$work" \
       OUT_FILE="$work/${level}_$corner.txt" \
       timeout 3600 sta -no_splash -exit scripts/abstract_timing.tcl > "$log" 2>&1
     status=$?

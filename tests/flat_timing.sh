@@ -79,11 +79,32 @@ for session in "SS func" "SS shift" "TT func" "TT shift" "FF func" "FF shift"; d
     echo "$name: parasitics from $top_spef and $lane_spef"
   fi
 
+  # the port budgets' reference registers, from the top with the partition's view
+  references=$work/$name.references
+  if [ $placed -eq 0 ]; then
+    log=$work/${name}_view.log
+    rm -f "$references"
+    env CORNER=$corner MODE=$mode IDEAL_CLOCKS=0 LIB_DIR="$platform/lib/NLDM" \
+      LANE_LIB="$lane_views/mlse_lane_$corner.lib" TOP_NETLIST="$top_netlist" \
+      PHYSICAL_CELLS="$work/physical_cells.v" TOP_SPEF="$top_spef" REFERENCE_FILE="$references" \
+      timeout 1800 sta -no_splash -exit tests/flat_timing/flat_timing.tcl > "$log" 2>&1
+    if [ $? -ne 0 ] || grep -qE '^Error' "$log" || [ ! -s "$references" ]; then
+      grep -E '^Error' "$log" | head -n 5 | sed 's/^/  /'
+      echo "$name: no reference registers from the view session, log $log"
+      for check in setup hold; do
+        echo "${mode}_${check}_$corner FAIL"
+        failed=$((failed + 1))
+      done
+      continue
+    fi
+    grep -E '^reference registers' "$log" | sed 's/^/  /'
+  fi
+
   log=$work/$name.log
   start=$(date +%s)
   env CORNER=$corner MODE=$mode IDEAL_CLOCKS=$placed LIB_DIR="$platform/lib/NLDM" \
     LANE_NETLIST="$lane_netlist" TOP_NETLIST="$top_netlist" PHYSICAL_CELLS="$work/physical_cells.v" \
-    LANE_SPEF="$lane_spef" TOP_SPEF="$top_spef" \
+    LANE_SPEF="$lane_spef" TOP_SPEF="$top_spef" REFERENCE_FILE="$references" WORK_DIR="$work" \
     timeout 3600 sta -no_splash -exit tests/flat_timing/flat_timing.tcl > "$log" 2>&1
   status=$?
   echo "$name: $(($(date +%s) - start)) s, log $log"

@@ -10,9 +10,15 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty $lib_dir/fakeregfile_64x64.lib
 
-# both levels, linked flat
+# both levels linked flat, or the top with the partition's view
+set view [expr {[info exists ::env(LANE_LIB)] && $::env(LANE_LIB) ne ""}]
+if {$view} {
+  read_liberty $::env(LANE_LIB)
+}
 read_verilog $::env(PHYSICAL_CELLS)
-read_verilog $::env(LANE_NETLIST)
+if {!$view} {
+  read_verilog $::env(LANE_NETLIST)
+}
 read_verilog $::env(TOP_NETLIST)
 link_design -no_black_boxes mlse_monitor
 
@@ -24,7 +30,7 @@ if {[llength $lanes] != 8} {
 # parasitics
 if {$::env(TOP_SPEF) ne ""} {
   read_spef $::env(TOP_SPEF)
-  foreach lane $lanes {
+  foreach lane [expr {$view ? {} : $lanes}] {
     read_spef -path [get_full_name $lane] $::env(LANE_SPEF)
   }
 
@@ -54,7 +60,17 @@ set sta_recovery_removal_checks_enabled 1
 set mode $::env(MODE)
 set propagated [expr {$::env(IDEAL_CLOCKS) eq "0"}]
 set ::clock_tree_built $propagated
-read_sdc constraints/mlse_monitor/$mode.sdc
+source [file join [file dirname [info script]] port_reference.tcl]
+if {$view} {
+  read_sdc constraints/mlse_monitor/$mode.sdc
+  write_port_references $::env(REFERENCE_FILE)
+  puts "reference registers: [join [lmap key [array names ::clock_arrival::chosen] {lindex [split $key ,] 1}] {, }]"
+  exit
+} elseif {$propagated} {
+  read_sdc_with_references constraints/mlse_monitor/$mode.sdc $::env(REFERENCE_FILE) $::env(WORK_DIR)
+} else {
+  read_sdc constraints/mlse_monitor/$mode.sdc
+}
 if {$propagated} {
   set_propagated_clock [all_clocks]
 }
