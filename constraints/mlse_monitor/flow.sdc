@@ -2,12 +2,14 @@ source [file join [file dirname [info script]] func.sdc]
 
 # The flow leaves the test controls free, so that repair buffers their nets
 # and also sees the shift paths. Sign-off holds them in each mode. The scan
-# enable is timed against the core clock with no outside delay, which is far
-# stricter than the scan period. The test mode only selects the reset bypass
-# and never changes during a test, so its paths are not timed here.
+# enable changes at least one scan period (10 ns) before the edge that uses
+# it, which against the core clock is an input delay of -8,750 ps. At 0 ps
+# it cost 162 ps of setup and six hold buffers at the dwell registers' gates
+# in C18. The test mode only selects the reset bypass and never changes
+# during a test, so its paths are not timed here.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-set_input_delay {*}$core -max 0 [get_ports scan_en]
+set_input_delay {*}$core -max -8750 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_false_path -from [get_ports test_mode]
 

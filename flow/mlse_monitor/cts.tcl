@@ -135,6 +135,22 @@ foreach pin $lane_clock_pins {
   $pin disconnect
 }
 
+# The column registers come off it too, and are clocked from a leaf beside
+# their column's partitions. On the core tree the far column's registers
+# were clocked at 1,036 ps, against 870 ps at the partitions' registers, and
+# the reset stage missed u_lane7/rst_n by 41.6 ps in C16. The capture
+# control registers beside each partition's pin stay on the core tree: on
+# the column's leaf they were 440 ps of clock wire away from it (C18).
+set column_clock_pins [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential]} continue
+  if {![regexp {^gen_column\[(\d)\]\.} [string map {\\ {}} [$inst getName]] -> column]} continue
+  set pin [$inst findITerm CLK]
+  if {[$pin getNet] ne $clock_net} continue
+  $pin disconnect
+  dict lappend column_clock_pins $column $pin
+}
+
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # Sink clusters of 25 um and 12 registers made the result store's gated
 # branches deeper, and spread the core registers' clock from 440 to 948 ps
@@ -166,6 +182,7 @@ foreach pin $lane_clock_pins {
   dict lappend columns $pin_x $pin
 }
 set lane_leaves {}
+set register_leaves [dict create]
 set column 0
 foreach pin_x [lsort -integer [dict keys $columns]] {
   set pins [dict get $columns $pin_x]
@@ -193,6 +210,21 @@ foreach pin_x [lsort -integer [dict keys $columns]] {
   $leaf setLocation [expr {$pin_x + $outside}] $leaf_y
   $leaf setPlacementStatus PLACED
   lappend lane_leaves $leaf
+
+  # the column's registers, on a leaf of their own that is later delayed
+  # to the partitions' registers
+  set register_leaf [odb::dbInst_create $block $strong_master column_clock_leaf_$column]
+  set register_net [odb::dbNet_create $block column_clk_leaf_$column]
+  $register_net setSigType CLOCK
+  [$register_leaf findITerm A] connect $column_net
+  [$register_leaf findITerm Y] connect $register_net
+  regexp {(\d+)$} [[[lindex $pins 0] getInst] getName] -> lane_index
+  foreach pin [dict get $column_clock_pins [expr {$lane_index / 2}]] {
+    $pin connect $register_net
+  }
+  $register_leaf setLocation [expr {$pin_x + $outside}] $leaf_y
+  $register_leaf setPlacementStatus PLACED
+  dict set register_leaves $register_leaf [list $pins [dict get $column_clock_pins [expr {$lane_index / 2}]]]
   incr column
 }
 
@@ -217,7 +249,8 @@ while {[llength $pending]} {
   set pending [lrange $pending 1 end]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || $inst in $lane_leaves || [[$inst getMaster] getType] ne "CORE"} continue
+    if {![$iterm isInputSignal] || $inst in $lane_leaves || [dict exists $register_leaves $inst]
+        || [[$inst getMaster] getType] ne "CORE"} continue
     $inst swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
     incr repeaters
     lappend pending [[$inst findITerm Y] getNet]
@@ -233,12 +266,16 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# registers of the top with a clock arrival
+# registers of the top with a clock arrival, but for those on the
+# partitions' leaves
+set lane_clocked {^gen_column\[}
 proc register_clock_pins {clock} {
   set pins {}
   foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
     set arrival [get_property $pin arrival_max_rise]
-    if {[get_property [get_cells -of_objects $pin] ref_name] ne "mlse_lane" && abs($arrival) < 1e6} {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] ne "mlse_lane" && ![regexp $::lane_clocked [string map {\\ {}} [get_full_name $cell]]]
+        && abs($arrival) < 1e6} {
       lappend pins $pin
     }
   }
@@ -425,6 +462,25 @@ for {set round 0} {$round < 3} {incr round} {
   puts $file [format "round %d: AXI minus core %.1f ps, %d buffers" $round $gap $count]
   estimate_parasitics -placement
 }
+
+# The column registers launch into the partitions and capture from them, so
+# their leaf is delayed to the partitions' registers: the column's clock
+# pins plus the view's latency.
+foreach {register_leaf loads} $register_leaves {
+  lassign $loads pins registers
+  set target [expr {[mean [lmap pin $pins {get_property [get_pins [[$pin getInst] getName]/clk] arrival_max_rise}]]
+    + [view_latency SS]}]
+  set arrivals [lmap iterm $registers {
+    get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise
+  }]
+  set count [expr {int(($target - [mean $arrivals]) / $buffer_delay + 0.5)}]
+  if {$count > 0} {
+    delay_loads [list [$register_leaf findITerm A]] $count [$register_leaf getName] [$register_leaf getLocation]
+  }
+  puts $file [format "%s: %d registers at %.1f ps, %d buffers to the partitions' registers at %.1f ps" \
+    [$register_leaf getName] [llength $arrivals] [mean $arrivals] $count $target]
+}
+estimate_parasitics -placement
 puts $file [clock_summary "after the root delays"]
 close $file
 puts "cts: [move_out_of_keepout] tree cells moved out of the keep-out and the strip"
