@@ -255,6 +255,12 @@ check-selftest: lane-place top-floorplan
 	  -r scripts/check_wells.py > $(SELFTEST_DIR)/wells.log
 	@grep FAIL $(SELFTEST_DIR)/wells.log
 	@echo "check_wells rejects a partition strip without a tap"
+	@env TOP_DB=$(TOP_DIR)/2_2_pdn.odb OUT_DB=$(SELFTEST_DIR)/drop_bad.odb \
+	  openroad -no_init -exit tests/cases/drop_bad/damage.tcl > $(SELFTEST_DIR)/drop_damage.log 2>&1
+	@! env $(TOP_DROP_ENV) TOP_DB=$(SELFTEST_DIR)/drop_bad.odb REPORT_DIR=$(SELFTEST_DIR) NETS=VDD \
+	  openroad -no_init -exit scripts/check_drop_spread.tcl > $(SELFTEST_DIR)/drop.log 2>&1
+	@grep "^FAIL VDD: .* exceeds" $(SELFTEST_DIR)/drop.log
+	@echo "check_drop_spread rejects a grid without M9 in its east third"
 
 # continuous integration: function checks of both levels beside the lane's
 # flow through placement, the early sign-off of both levels and the project's

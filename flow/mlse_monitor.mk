@@ -57,7 +57,7 @@ top-floorplan: top-synth
 
 .PHONY: top-drop
 top-drop: top-floorplan
-	@$(STAGE) 2_3_drop $(TOP_DIR) flow/mlse_monitor/drop.tcl $(TOP_DIR)/2_2_pdn.odb $(TOP_CONFIG) \
+	@$(STAGE) 2_3_drop $(TOP_DIR) flow/mlse_monitor/drop.tcl flow/mlse_monitor/drop_model.tcl $(TOP_DIR)/2_2_pdn.odb $(TOP_CONFIG) \
 	  -- env $(TOP_ENV) SIGNOFF_CONFIG=$(TOP_CONFIG) $(OPENROAD) flow/mlse_monitor/drop.tcl
 	@cat $(TOP_DIR)/reports/drop.rpt
 
@@ -149,6 +149,20 @@ top-final: top-eco
 .PHONY: top-check-wells
 top-check-wells: top-final
 	klayout -zz -rd gds=$(TOP_DIR)/6_final.gds -rd report=$(TOP_DIR)/reports/wells.txt -r scripts/check_wells.py
+
+# Sign-off's drop check joins each partition's pin straps at their middle to
+# one node that draws the partition's whole current, so the current runs
+# along the partition's own straps, which its own drop run already counts.
+# This check draws the same current at the crossings of the top's M8 straps
+# with those pin straps, where the partition's own run is fed. It reads the
+# final database once it exists, else the floorplan.
+TOP_DROP_DB ?= $(firstword $(wildcard $(TOP_DIR)/6_final.odb) $(TOP_DIR)/2_2_pdn.odb)
+TOP_DROP_ENV = TOP_DB=$(TOP_DROP_DB) LIMITS=signoff/mlse_monitor.limits.toml REPORT_DIR=$(TOP_DIR)/reports \
+  SDC_FILE=constraints/mlse_monitor/func.sdc SPEF_FILE=$(TOP_DIR)/6_final.spef
+
+.PHONY: top-check-drop
+top-check-drop: top-floorplan
+	env $(TOP_DROP_ENV) $(OPENROAD) scripts/check_drop_spread.tcl
 
 # hand-off views of the top, beside the partition's
 .PHONY: top-handoff
