@@ -20,6 +20,7 @@ step top_signoff make top-signoff THREADS=$threads
 step lane_floorplan make lane-check-floorplan THREADS=$threads
 step top_floorplan make top-check-floorplan TOP_CHECK_DB=build/mlse_monitor/6_final.odb THREADS=$threads
 step top_drop make top-check-drop TOP_DROP_DB=build/mlse_monitor/6_final.odb THREADS=$threads
+step top_wells make top-check-wells THREADS=$threads
 step lane_cells scripts/check_cells.py --planned 26000 build/mlse_lane/6_final.v
 step top_cells scripts/check_cells.py --planned 14000 build/mlse_monitor/6_final.v
 step handoff make handoff THREADS=$threads
