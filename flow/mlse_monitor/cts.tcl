@@ -99,11 +99,36 @@ foreach lane $lane_insts {
   $gate setLocation $pin_x $pin_y
   $gate setPlacementStatus PLACED
 }
+# The test bypass and the buffers between the synchronizer and the tree's
+# root move with them. Left in the band, they took the reset from the
+# middle channel round the keep-out and back, and lane_ready[1] missed by
+# 250 ps after the tree in C20.
 set root_driver [net_driver $reset_root]
-if {$root_driver ne $reset_flop} {
-  $root_driver setLocation $middle_x $middle_y
-  $root_driver setPlacementStatus PLACED
+proc path_back {inst target depth} {
+  if {$inst eq $target} {
+    return [list $target]
+  }
+  if {$depth == 0 || $inst eq "" || [[$inst getMaster] isSequential]} {
+    return {}
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set found [path_back [net_driver [$iterm getNet]] $target [expr {$depth - 1}]]
+    if {[llength $found]} {
+      return [linsert $found 0 $inst]
+    }
+  }
+  return {}
 }
+set chain [lrange [path_back $root_driver $reset_flop 24] 0 end-1]
+if {$root_driver ne $reset_flop && ![llength $chain]} {
+  error "cts: no path from the core reset synchronizer to the reset tree's root"
+}
+foreach cell $chain {
+  $cell setLocation $middle_x $middle_y
+  $cell setPlacementStatus PLACED
+}
+puts "cts: [llength $chain] cells between the reset synchronizer and the reset tree's root moved beside it"
 
 # buffers that only fed the partitions
 set removed 1
