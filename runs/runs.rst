@@ -765,15 +765,65 @@ area over the core.
      - 0
      - see ``top_sixth_pass.rst``
      - as E3
+   * - S6 (lane)
+     - f47af05
+     - ``mlse_lane``
+     - rebuild on a new machine to views, full sign-off run with ``--record`` (SIGNOFF OPEN on the mutant row)
+     - +43.0
+     - 0
+     - +7.5
+     - 0
+     - clean in sign-off
+     - 18,317 um2 die
+   * - S7 (lane)
+     - 37b7d5b
+     - ``mlse_lane``
+     - build with tighter flow budgets on the sample ports, full sign-off run with ``--record`` (SIGNOFF OPEN on the mutant row)
+     - +83.7
+     - 0
+     - +7.4
+     - 0
+     - clean in sign-off
+     - 18,317 um2 die
+   * - R10 (top)
+     - f877919
+     - ``mlse_monitor``
+     - placement, tree and global route with S6's lane; stopped before detailed routing
+     - -97.8
+     - -1,002.7
+     - -7.2
+     - 0
+     - not routed
+     - 153,494 um2, 72% (tree)
+   * - R11 (top)
+     - 7fd8248
+     - ``mlse_monitor``
+     - as R10, column registers on a delayed leaf, scan enable one scan period ahead
+     - -104.3
+     - -522.2
+     - -6.5
+     - 0
+     - not routed
+     - as R10
+   * - R13 (top)
+     - 9c1255b
+     - ``mlse_monitor``
+     - as R11 with S7's lane and the reset bypass beside its synchronizer
+     - -25.9
+     - -57.2
+     - -12.5
+     - 0
+     - not routed
+     - 152,671 um2, 72% (tree)
 
 Synthesis cell counts against the requirements' estimates: the lane 47,148
 against 26,000 (commit 9550848), the top's own logic 17,771 against 14,000
-(commit 68258b4).
+(commit 68258b4), and 18,528 with the column stages of commit aabc611.
 
 Records: ``lane_floorplan_drop.rst`` (the drop run and the rows beside the
 macros), ``lane_place.rst`` (L1 and L2), ``lane_clock_tree.rst`` (C1 to C4), ``lane_route.rst`` (R1 to R4),
 ``lane_signoff.rst`` (S1), ``lane_second_pass.rst`` (L3 to S3), ``top_floorplan_place.rst`` (T1),
 ``top_clock_tree.rst`` (C1 to C5 of the top), ``top_route.rst`` (G1 to G4, T2 and T3),
 ``top_second_pass.rst`` (S4, T4 to G8, F1 to F3, N1), ``top_third_pass.rst`` (J1, P1 to P9, R1 of
-the top), ``top_fourth_pass.rst`` (S5, T6, C7 and R2 of the top, J2 to J5, K1 to K4, T7, C8 and R3 of the top), ``top_fifth_pass.rst`` (T8 to R7 of the top and what followed), ``top_sixth_pass.rst`` (D4, E1 to E3, V1, S-top1 and the flat timing and scan shift runs on V1). The lane's R3 slack is the flow's own, with ``scan_en``
+the top), ``top_fourth_pass.rst`` (S5, T6, C7 and R2 of the top, J2 to J5, K1 to K4, T7, C8 and R3 of the top), ``top_fifth_pass.rst`` (T8 to R7 of the top and what followed), ``top_sixth_pass.rst`` (D4, E1 to E3, V1, S-top1 and the flat timing and scan shift runs on V1), ``top_seventh_pass.rst`` (X1, C13, C14, R9, D5, V2 and P8), ``top_eighth_pass.rst`` (S6, S7, P9, C15 to C21, R10 to R13). The lane's R3 slack is the flow's own, with ``scan_en``
 free and in-session extraction, and reads hold 35 ps worse than sign-off's.

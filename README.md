@@ -16,61 +16,56 @@ macros.
 The design is **not signed off**. The lane partition is routed, streamed to
 GDS and has its hand-off views; its full sign-off run passes every check but
 the mutant bar, which stays open because the sign-off command's bounded
-proof leaves five survivors undecided (listed in `signoff/pending`). Two
-rebuilds of the lane from a clean checkout (S4, and S5 on a new machine)
-gave the same figures as S3 to the last digit. The top level is now routed
-to GDS with its hand-off views (V1, stages of commit a5e12b2,
-`runs/top_sixth_pass.rst`): its detailed routing converged for the first
-time (D4), the post-route repair routed it again to no router marker (E3),
-and a threshold swap on the routed layout took setup from -137.1 ps to
--32.3 ps. Its first full sign-off run (S-top1) fails on timing, slew, clock
-slew and skew, static drop, DRC and routing rules (V1's database had lost
-the router's patches) and LVS, all listed in `signoff/pending`; flat
-timing and the scan shift simulation of the final netlist have run.
+proof leaves five survivors undecided (listed in `signoff/pending`). The
+latest lane run, S7 at commit 37b7d5b, closes its sample ports with flow
+budgets tighter than its sign-off budgets and reads setup +83.7 ps and
+hold +7.4 ps. The top was last routed to GDS and signed off (S-top1, FAIL)
+on V1, the RTL before commit aabc611. With the present RTL (column stages
+for the partitions' reset, read request and returned words, and a
+two-level result store read) the top reaches its global route without
+overflow (R13: setup -25.9 ps on three sample inputs, hold -12.5 ps), short
+of the flow's condition for detailed routing, so no layout of the present
+RTL is routed by the flow yet. The runs of this pass are in `runs/top_eighth_pass.rst`.
 
 ## Targets and results
 
 Each figure names the run that gave it; the runs are listed in
-[runs/runs.rst](runs/runs.rst) with their commits. S3 is the lane's full
-sign-off run (stages of commit 24a2641) and S4 its rebuild from a clean
-checkout, S5 its rebuild and sign-off run on a new machine (commit 9872fbc),
-L3 the lane's placement in the same pass as S3, T8 and C11 the top's
-placement and clock tree run of commits 1aaa4eb and 0df5561 (release
-clone, eight threads), R7 the route stage after them (commit e9c437e), T10,
-C12 and R8 the placement, tree and route stage of commit bd1e085 (twelve
-threads), D4 the top's detailed routing of commit cdf8081, E3 its
-post-route repair and reroute (commit 09a35ce), V1 the threshold swap,
-final stage, GDS and views of commit a5e12b2 on E3, S-top1 the top's first
-full sign-off run on V1 (release clone at a5e12b2, signoff 1.6d), T6 and "top C7" the
-top's placement and tree of the fourth pass, G7 the top's best global route
-of an earlier pass (no layer adjustment), T1 the top's first placement
-(commit 68258b4), and "bench" the sign-off command's bench check of both
-levels in CI.
+[runs/runs.rst](runs/runs.rst) with their commits. S7 is the lane's latest
+build and full sign-off run (commit 37b7d5b, experiment clone, four
+threads), S6 the lane's rebuild and sign-off run on a new machine before
+the sample budgets changed (commit f47af05), S3 to S5 its earlier full
+sign-off runs, L3 the lane's placement in the pass of S3. For the top,
+R13 is the global route of the present RTL (commit 9c1255b, release
+clone, eight threads, the lane of S7), R11 the one before it (commit
+7fd8248, the lane of S6), V1 the final layout of the earlier RTL
+(commit a5e12b2) and S-top1 its full sign-off run (signoff 1.6d), T1 the
+top's first placement (commit 68258b4), and "bench" the sign-off command's
+bench check of both levels in CI.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | lane +43.0 ps after routing; top -29.1 ps in sign-off on the final layout, 11 endpoints (open); flat across the hierarchy -82.7 ps, 43 endpoints (open) | S3, S4, S5, top S-top1, flat V1 |
-| Hold at FF | met | lane +7.5 ps (worst of all corners); top -15.8 ps in sign-off, 57 endpoints (open); flat -44.5 ps in the functional mode, 83 endpoints (open) | S3, S4, S5, top S-top1, flat V1 |
+| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | lane +83.7 ps after routing (S7; +43.0 ps in S3 to S6); top of the present RTL -25.9 ps on the global routes, on three sample inputs (open); earlier RTL: -29.1 ps in sign-off on V1, flat across the hierarchy -82.7 ps (open) | S7, top R13, S-top1, flat V1 |
+| Hold at FF | met | lane +7.4 ps (worst of all corners); top of the present RTL -12.5 ps on the global routes (open); earlier RTL: -15.8 ps in sign-off on V1, flat -44.5 ps in the functional mode (open) | S7, top R13, S-top1, flat V1 |
 | Uncertainty | 35 ps setup, 8 ps hold | in every SDC; sign-off's sdc check passes | S3, CI |
 | Lane port delays | 440 ps | in the top's SDC; early sign-off passes | CI |
 | AXI and `irq` delays | 1.25 ns against the AXI clock | in the top's SDC; early sign-off passes | CI |
-| Modes | functional and scan shift | both signed off at the lane; top timed in both in sign-off, shift setup met, shift hold -15.8 ps at FF (open) | S3, S5, top S-top1 |
+| Modes | functional and scan shift | both signed off at the lane; top timed in both in sign-off on V1, shift setup met, shift hold -15.8 ps at FF (open) | S7, top S-top1 |
 | SLVT share | at most 32% | lane 18.3% of placed instances, top 9.8% | L3, T1 |
 | Starting utilization, partition | 50% | 50.0% | L3 |
 | Channels between partitions | at most 10 um | 9.99 um between rows, 9.98 um between columns | `make top-check-floorplan` |
 | Keep-out | about 5% of the outline | 103.73 um square, 5.00% | `make top-check-floorplan` |
-| Static drop, partition | 1% (its share of 3%) | 0.82% | S3, S4, S5 |
-| Static drop, top | 2% (its share of 3%) | 3.03% on VDD and 2.84% on VSS in sign-off, with each partition at the 80.6 mW of its own run (open); 1.23% on the floorplan grid with the planned power | S-top1; top drop stage of N1 and T6 |
+| Static drop, partition | 1% (its share of 3%) | 0.82% | S3 to S7 |
+| Static drop, top | 2% (its share of 3%) | sign-off reads 3.03% on VDD and 2.84% on VSS on V1, with each partition joined at one node (open, a row of the command in `signoff/pending`); the project's own check with each partition's 80.6 mW drawn at its feed crossings reads 0.53% on VDD and 0.59% on VSS on the present floorplan grid | S-top1; `make top-check-drop` on the floorplan |
 | Updates a lane a cycle | 4 | 4.0 at both levels | bench |
 | Dropped updates | 0 | 0 | bench |
 | Update latency after the survivor exit | at most 6 cycles | 4 | `tests/lane_latency.sh` |
 | Withdrawn macro in any netlist | none | none | `make check-withdrawn` |
 | Scan shift through every chain | every chain flushes | lane 8 of 8 on the final netlists of S3 and S5; top 36 of 36 on its final netlist (V1), 66,517 scan flops | `tests/scan_shift.sh` |
-| Flat timing across the hierarchy | met | run on V1: 8 of 12 mode and corner checks pass; functional setup at SS -82.7 ps, hold at TT -19.0 ps and at FF -44.5 ps, shift hold at FF -13.5 ps (open) | `tests/flat_timing.sh`, V1 |
+| Flat timing across the hierarchy | met | run on V1 (earlier RTL): 8 of 12 mode and corner checks pass; functional setup at SS -82.7 ps, hold at TT -19.0 ps and at FF -44.5 ps, shift hold at FF -13.5 ps (open); the flat session now takes the port budgets' reference register from the session with the partition's views, and has not run on the present RTL, which is not yet routed | `tests/flat_timing.sh`, V1 |
 | DRC, LVS of the lane | clean | clean, no marker beyond a stock block's | S3, S4, S5 |
 | DRC, LVS of the top | clean | 0 router markers (E3); in sign-off, DRC and the routing rules fail (24,817 V1 enclosures, 18,171 M2 minimum areas, 7,191 corner spacings, read as V1's lost router patches) and LVS fails on 7 shapes missing from the GDS and 3,032 n-wells without a tap (open) | S-top1 |
 | Lane size | about 26,000 cells | 47,148 synthesized; planned size corrected to 48,000 | L3 |
-| Top size | about 14,000 cells | 17,771 synthesized | T1 |
+| Top size | about 14,000 cells | 18,528 synthesized at the present RTL (17,771 at T1) | R13 |
 | Outline | 3:1 | 803.58 x 267.86 um, 215,247 um2 | `make top-check-floorplan` |
 
 Macro timing and power rest on the macro's typical-only abstract view, so
@@ -79,9 +74,12 @@ workload (S3), against the 34 mW planned.
 
 ## Status
 
-The RTL is frozen as of commit 91c109d; the specification's RTL freeze
-section gives the outline that the lane's 50% starting utilization sets,
-803.58 x 267.86 um (215,247 um2).
+The RTL was frozen at commit 91c109d, with the outline that the lane's 50%
+starting utilization sets, 803.58 x 267.86 um (215,247 um2). The top's RTL
+changed once since, at commit aabc611, as the specification's RTL freeze
+section lists with the reports that called for each change: a register
+stage per partition column for the core reset, the read request and the
+returned words, and the result store's read in two registered levels.
 
 Closed: the specification (`doc/specification.rst`), the interface
 (`doc/interface.rst`), the design review (`doc/design_review.rst`), the
@@ -90,44 +88,34 @@ rebank note (`doc/rebank.rst`) and the integration notes
 generated cases and both self-checking testbenches, whose coverage and
 mutants the sign-off command judges in CI; the lane's flow to GDS, its
 post-route repair stage, its views and its sign-off (open only on the
-command's own row); the top's flow to GDS and hand-off views (V1), its
-scan shift simulation on the final netlist (36 of 36 chains), its first
-full sign-off run and its first flat timing run (both with misses, above);
-the top's floorplan check in CI.
+command's own row, S7); the top's flow through global routing on the
+present RTL, and to GDS with hand-off views and a full sign-off run on the
+earlier RTL (V1, S-top1); the project's own checks that stand in for two
+sign-off items that cannot judge a partition at the top, static drop
+(`make top-check-drop`) and n-well taps (`make top-check-wells`); the
+top's floorplan check in CI.
 
 Open:
 
 - the lane's mutant bar (25 of 30 caught, bar 26), a row of the command's
-  own in `signoff/pending`, tried again in this pass with the same result;
-- the top's sign-off (S-top1 on V1, rows in `signoff/pending`; the record
-  is `runs/top_sixth_pass.rst`):
-  - setup -29.1 ps at SS on the result store's read word (11 endpoints),
-    hold -15.8 ps at FF on scan inputs of the result store and the
-    register file (57 endpoints);
-  - 43 pins over the 320 ps slew limit at SS, on wire buffers that the
-    post-route repair put on long nets without their parasitics;
-  - clock slew at TT (692 register clock pins over 60 ps) and port-register
-    skew in both clock domains;
-  - DRC and routing rules: 24,817 V1 enclosures by M2, 18,171 M2 minimum
-    areas and 7,191 corner spacings, though the router left no marker,
-    read as the router patches that V1's database lost (below);
-  - 7 routed shapes missing from the GDS and 3,032 n-wells without a tap
-    in the LVS check;
-  - static drop 3.03% on VDD and 2.84% on VSS against 2%, with each
-    partition at the 80.6 mW of its own run (34 mW planned);
-  - the structure check's two constant response bits, listed since with
-    their reason (a run of that check alone passes on V1);
-- V1's database lost the router's patches: the threshold swap wrote it
-  from a session that had extracted parasitics (69,411 patch rectangles in
-  the repair's DEF, 425 in V1's). Commit 962c973 makes the swaps in a
-  session of its own; the top has not been built again with it;
-- the post-route repair: E3 repaired on D4's layout and then routed the top
-  again, which moved setup from -36.4 ps in the repair's view to -137.1 ps;
-  the repair's new buffers on long nets are timed without parasitics.
-  Incremental routing of the touched nets alone did not work (E1, E2);
-- flat timing across the hierarchy (V1): functional setup -82.7 ps at SS
-  (43 endpoints), hold -19.0 ps at TT and -44.5 ps at FF, shift hold
-  -13.5 ps at FF;
+  own in `signoff/pending`, tried again in S6 and S7 with the same result;
+- the top of the present RTL is not routed by the flow. Its global route
+  (R13) has no overflow but misses the flow's condition for detailed
+  routing (both slacks met after repair with 40 ps and 25 ps margins):
+  setup -25.9 ps on three sample inputs of the east column, hold -12.5 ps
+  on the AXI read data and in the result store. The sample inputs lose
+  about 66 ps to the 5% derates on the top's clock paths to the reference
+  register (about 870 ps at SS) and to the partition's clock pin (about
+  470 ps), which the partition does not see; the lane's flow closes them
+  with 100 ps of margin since S7 (R11 read -104.3 ps with S6's lane);
+- the top's clock tree: its core registers' clock spreads from about 700
+  to 1,030 ps at SS, and the insertion delay sets the derate cost above;
+- every sign-off row of the top (`signoff/pending`) still holds the
+  figures of S-top1 on V1, the earlier RTL: timing, slew, clock slew and
+  port-register skew, DRC and routing rules (V1 had lost the router's
+  patches), LVS, static drop (a row of the command: it joins each
+  partition's pins at one node) and n-well taps (also the command's);
+- flat timing across the hierarchy, last run on V1: 8 of 12 checks pass;
 - the model check of a 1+0.9D target whose rounding gives two symbol pairs
   the same level (listed in `signoff/pending`);
 - a full `make signoff` run from a clean checkout, which has not been run.
