@@ -91,6 +91,20 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
 
+# A second round reads the updated global routes, where the first round's
+# hold buffers and the placement estimate had left setup -25.9 ps and hold
+# -12.5 ps in R13. Few endpoints are left, so the reroutes are short.
+estimate_parasitics -global_routing
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 5 -skip_buffer_removal
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+  move_out_of_keepout
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair2.rpt
+}
+
 estimate_parasitics -global_routing
 tee -quiet -append -file $global_report {report_worst_slack -max}
 tee -quiet -append -file $global_report {report_tns -max}
