@@ -461,8 +461,14 @@ proc lane_offset {} {
   return [expr {[mean $arrivals] + [view_latency SS] - [mean_arrival [register_clock_pins clk] arrival_max_rise]}]
 }
 
+# The partitions' registers are balanced 40 ps after the core registers at
+# SS. On R13's global routes their clock read faster than on the placement
+# estimate, and the sample inputs of the east column missed by 25.9 ps,
+# which sizing cannot repair. Since S7 the partition's view leaves about
+# 45 ps more hold at FF on those inputs.
+set lane_bias 40.0
 for {set round 0} {$round < 3} {incr round} {
-  set gap [lane_offset]
+  set gap [expr {[lane_offset] - $lane_bias}]
   set count [expr {int(abs($gap) / $buffer_delay + 0.5)}]
   if {!$count} break
   if {$gap < 0} {
