@@ -815,6 +815,26 @@ area over the core.
      - 0
      - not routed
      - 152,671 um2, 72% (tree)
+   * - D6 (top)
+     - 9c1255b
+     - ``mlse_monitor``
+     - trial detailed route of R13 past its missed condition, extracted (flow constraints); rip-up round stopped
+     - -118.5
+     - -3,019.3
+     - -36.7
+     - 0
+     - 1 router marker
+     - as R13
+   * - R15 (top)
+     - 70fd0c7
+     - ``mlse_monitor``
+     - tree with the partitions 40 ps after the core, global route with a second repair round (experiment clone, four threads)
+     - +2.7
+     - 0
+     - +9.7
+     - 0
+     - detailed routing started
+     - as R13
 
 Synthesis cell counts against the requirements' estimates: the lane 47,148
 against 26,000 (commit 9550848), the top's own logic 17,771 against 14,000
@@ -825,5 +845,5 @@ macros), ``lane_place.rst`` (L1 and L2), ``lane_clock_tree.rst`` (C1 to C4), ``l
 ``lane_signoff.rst`` (S1), ``lane_second_pass.rst`` (L3 to S3), ``top_floorplan_place.rst`` (T1),
 ``top_clock_tree.rst`` (C1 to C5 of the top), ``top_route.rst`` (G1 to G4, T2 and T3),
 ``top_second_pass.rst`` (S4, T4 to G8, F1 to F3, N1), ``top_third_pass.rst`` (J1, P1 to P9, R1 of
-the top), ``top_fourth_pass.rst`` (S5, T6, C7 and R2 of the top, J2 to J5, K1 to K4, T7, C8 and R3 of the top), ``top_fifth_pass.rst`` (T8 to R7 of the top and what followed), ``top_sixth_pass.rst`` (D4, E1 to E3, V1, S-top1 and the flat timing and scan shift runs on V1), ``top_seventh_pass.rst`` (X1, C13, C14, R9, D5, V2 and P8), ``top_eighth_pass.rst`` (S6, S7, P9, C15 to C21, R10 to R13). The lane's R3 slack is the flow's own, with ``scan_en``
+the top), ``top_fourth_pass.rst`` (S5, T6, C7 and R2 of the top, J2 to J5, K1 to K4, T7, C8 and R3 of the top), ``top_fifth_pass.rst`` (T8 to R7 of the top and what followed), ``top_sixth_pass.rst`` (D4, E1 to E3, V1, S-top1 and the flat timing and scan shift runs on V1), ``top_seventh_pass.rst`` (X1, C13, C14, R9, D5, V2 and P8), ``top_eighth_pass.rst`` (S6, S7, P9, C15 to C21, R10 to R15, D6). The lane's R3 slack is the flow's own, with ``scan_en``
 free and in-session extraction, and reads hold 35 ps worse than sign-off's.

@@ -161,3 +161,50 @@ inputs ``lane_valid[7]`` (-25.9 ps), ``lane_data[168]`` (-24.2 ps) and
 TNS -138.5 ps. The stage stops before detailed routing, as written.
 
 The layout picture of R13's placement is ``mlse_monitor/place_layout_t13.png``.
+
+Detailed routing past R13 (D6), and the global route met (R14, R15)
+-------------------------------------------------------------------
+
+D6 is a trial: detailed routing of R13's global route, run by hand past
+the missed condition, as D5 was in the seventh pass. It converged from 61
+markers after the fifth iteration to 25 after the sixth and ended at one
+marker after 20 iterations (an M4 spacing to the keep-out's obstruction at
+x = 215.9 um), in 32 minutes on eight threads. The post-route stage
+extracted it, and on the flow's constraints it read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint (check)
+     - Global route R13 (ps)
+     - Extracted D6 (ps)
+   * - Worst setup, SS
+     - -25.9 (``lane_valid[7]``)
+     - -118.5 (``gen_column[3].reset_n``)
+   * - ``u_lane7/smp_valid`` (setup, SS)
+     - -25.9
+     - -86.5
+   * - Worst hold, FF
+     - -12.5
+     - -36.7 (``scan_out[34]``)
+   * - ``s_axi_rdata`` (hold, FF)
+     - -9.6
+     - -12.4
+
+The estimate still reads 60 to 90 ps better than extraction on the
+partitions' inputs, more than the 40 ps setup margin taken from D4. The
+stage's rip-up round on the one marker then stopped (checkConnectivity
+break on ``s_axi_wdata[1]``), so D6 has no threshold swap, final stage or
+GDS.
+
+R14 ran the route stage of commit 408a62f on R13's tree in the experiment
+clone. Its second repair round on the updated global routes took hold from
+-12.5 ps to +10.2 ps with 99 buffers, and left setup at -25.9 ps on
+``u_lane7/smp_valid``, which sizing cannot reach. R15 (commit 70fd0c7,
+experiment clone, four threads) also balances the partitions' registers
+40 ps after the core registers at SS. Its global route has no overflow
+and meets the flow's condition for detailed routing for the first time on
+the present RTL: setup +2.7 ps (``lane_valid[7]``) and hold +9.7 ps, with
+no negative slack left. Its detailed routing was started. It had not ended
+when this record was written. D6 shows that the margins must still grow
+by about 60 ps on the partitions' inputs before extraction meets.

@@ -23,9 +23,12 @@ hold +7.4 ps. The top was last routed to GDS and signed off (S-top1, FAIL)
 on V1, the RTL before commit aabc611. With the present RTL (column stages
 for the partitions' reset, read request and returned words, and a
 two-level result store read) the top reaches its global route without
-overflow (R13: setup -25.9 ps on three sample inputs, hold -12.5 ps), short
-of the flow's condition for detailed routing, so no layout of the present
-RTL is routed by the flow yet. The runs of this pass are in `runs/top_eighth_pass.rst`.
+overflow and meets the flow's condition for detailed routing (R15: setup
++2.7 ps, hold +9.7 ps). A trial detailed route of the run before it (D6)
+ended at one router marker, and its extraction read setup -118.5 ps and
+hold -36.7 ps, so the estimates still read 60 to 90 ps better than
+extraction on the partitions' inputs. No layout of the present RTL has a
+GDS yet. The runs of this pass are in `runs/top_eighth_pass.rst`.
 
 ## Targets and results
 
@@ -35,17 +38,18 @@ build and full sign-off run (commit 37b7d5b, experiment clone, four
 threads), S6 the lane's rebuild and sign-off run on a new machine before
 the sample budgets changed (commit f47af05), S3 to S5 its earlier full
 sign-off runs, L3 the lane's placement in the pass of S3. For the top,
-R13 is the global route of the present RTL (commit 9c1255b, release
-clone, eight threads, the lane of S7), R11 the one before it (commit
-7fd8248, the lane of S6), V1 the final layout of the earlier RTL
+R15 is the global route of the present RTL (commit 70fd0c7, experiment
+clone, four threads, the lane of S7), R13 the one before it (commit
+9c1255b, release clone, eight threads) and D6 a trial detailed route of
+R13 with its extraction, V1 the final layout of the earlier RTL
 (commit a5e12b2) and S-top1 its full sign-off run (signoff 1.6d), T1 the
 top's first placement (commit 68258b4), and "bench" the sign-off command's
 bench check of both levels in CI.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | lane +83.7 ps after routing (S7; +43.0 ps in S3 to S6); top of the present RTL -25.9 ps on the global routes, on three sample inputs (open); earlier RTL: -29.1 ps in sign-off on V1, flat across the hierarchy -82.7 ps (open) | S7, top R13, S-top1, flat V1 |
-| Hold at FF | met | lane +7.4 ps (worst of all corners); top of the present RTL -12.5 ps on the global routes (open); earlier RTL: -15.8 ps in sign-off on V1, flat -44.5 ps in the functional mode (open) | S7, top R13, S-top1, flat V1 |
+| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | lane +83.7 ps after routing (S7; +43.0 ps in S3 to S6); top of the present RTL +2.7 ps on the global routes (R15), -118.5 ps extracted on the trial route of R13 (D6, open); earlier RTL: -29.1 ps in sign-off on V1, flat across the hierarchy -82.7 ps (open) | S7, top R15, D6, S-top1, flat V1 |
+| Hold at FF | met | lane +7.4 ps (worst of all corners); top of the present RTL +9.7 ps on the global routes (R15), -36.7 ps extracted on D6 (open); earlier RTL: -15.8 ps in sign-off on V1, flat -44.5 ps in the functional mode (open) | S7, top R15, D6, S-top1, flat V1 |
 | Uncertainty | 35 ps setup, 8 ps hold | in every SDC; sign-off's sdc check passes | S3, CI |
 | Lane port delays | 440 ps | in the top's SDC; early sign-off passes | CI |
 | AXI and `irq` delays | 1.25 ns against the AXI clock | in the top's SDC; early sign-off passes | CI |
@@ -99,11 +103,12 @@ Open:
 
 - the lane's mutant bar (25 of 30 caught, bar 26), a row of the command's
   own in `signoff/pending`, tried again in S6 and S7 with the same result;
-- the top of the present RTL is not routed by the flow. Its global route
-  (R13) has no overflow but misses the flow's condition for detailed
-  routing (both slacks met after repair with 40 ps and 25 ps margins):
-  setup -25.9 ps on three sample inputs of the east column, hold -12.5 ps
-  on the AXI read data and in the result store. The sample inputs lose
+- the top of the present RTL has no GDS. Its global route (R15) meets the
+  flow's condition for detailed routing (setup +2.7 ps, hold +9.7 ps), but
+  the trial route D6 of the run before it read 60 to 90 ps worse once
+  extracted (setup -118.5 ps, hold -36.7 ps), more than the 40 ps setup
+  margin, and its rip-up round stopped on a connectivity break. The sample
+  inputs lose
   about 66 ps to the 5% derates on the top's clock paths to the reference
   register (about 870 ps at SS) and to the partition's clock pin (about
   470 ps), which the partition does not see; the lane's flow closes them
