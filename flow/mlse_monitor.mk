@@ -90,7 +90,7 @@ TOP_SDCS = constraints/mlse_monitor/func.sdc constraints/mlse_monitor/flow.sdc c
 
 .PHONY: top-cts
 top-cts: top-place
-	@$(STAGE) 4_cts $(TOP_DIR) flow/mlse_monitor/cts.tcl flow/mlse_monitor/clock_balance.tcl flow/mlse_monitor/wire_rc.tcl flow/mlse_monitor/corners.tcl flow/mlse_monitor/keepout.tcl flow/mlse_monitor/strip.tcl \
+	@$(STAGE) 4_cts $(TOP_DIR) flow/mlse_monitor/cts.tcl flow/mlse_monitor/fanout_tree.tcl flow/mlse_monitor/clock_balance.tcl flow/mlse_monitor/wire_rc.tcl flow/mlse_monitor/corners.tcl flow/mlse_monitor/keepout.tcl flow/mlse_monitor/strip.tcl \
 	  $(TOP_DIR)/3_place.odb \
 	  $(TOP_CORNER_VIEWS) $(TOP_SDCS) \
 	  -- env $(TOP_BACK_ENV) $(OPENROAD) flow/mlse_monitor/cts.tcl
@@ -112,8 +112,11 @@ top-route: top-cts
 top-eco: top-route
 	@$(STAGE) 5_3_eco $(TOP_DIR) flow/mlse_monitor/eco_extract.tcl flow/mlse_monitor/eco.tcl \
 	  flow/mlse_monitor/clock_balance.tcl flow/mlse_monitor/wire_rc.tcl $(TOP_DIR)/5_2_route.hash \
-	  -- bash -c 'env $(TOP_BACK_ENV) $(OPENROAD) flow/mlse_monitor/eco_extract.tcl \
-	    && env $(TOP_BACK_ENV) $(OPENROAD) flow/mlse_monitor/eco.tcl'
+	  $(TOP_SDCS) \
+	  -- bash -c 'env $(TOP_BACK_ENV) ECO_INPUT=5_route $(OPENROAD) flow/mlse_monitor/eco_extract.tcl \
+	    && env $(TOP_BACK_ENV) ECO_INPUT=5_route ECO_OUTPUT=5_3_eco_1 ECO_ROUND=1 $(OPENROAD) flow/mlse_monitor/eco.tcl \
+	    && env $(TOP_BACK_ENV) ECO_INPUT=5_3_eco_1 $(OPENROAD) flow/mlse_monitor/eco_extract.tcl \
+	    && env $(TOP_BACK_ENV) ECO_INPUT=5_3_eco_1 ECO_OUTPUT=5_3_eco ECO_ROUND=2 $(OPENROAD) flow/mlse_monitor/eco.tcl'
 
 TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_VIEWS)/mlse_lane.lef

@@ -34,3 +34,10 @@ set_max_delay -ignore_clock_latency 1250 -from [get_ports rst_n] \
   -to [get_pins {u_core_reset_sync.stage*/RESETN}]
 set_max_delay -ignore_clock_latency 2500 -from [get_ports s_axi_aresetn] \
   -to [get_pins {u_axi_reset_sync.stage*/RESETN}]
+
+# Hold at the partitions' inputs read about 21 ps worse in sign-off than in
+# the flow's own extracted timing: -16.8 ps at SS in S-top3 after the flow
+# had met 5 ps, and +4.6 ps in S-top4 after it had met 25 ps. The flow holds
+# those checks alone 22 ps more, through the partitions' clock pins, whose
+# hold uncertainty replaces the clocks' 8 ps. Setup is unchanged.
+set_clock_uncertainty -hold 30 [get_pins u_lane*/clk]

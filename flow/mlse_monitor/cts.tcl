@@ -201,6 +201,36 @@ $lane_clock setSigType CLOCK
 $lane_root setLocation {*}[port_location clk]
 $lane_root setPlacementStatus PLACED
 
+# A column's 66 to 79 registers stand in one strip up to 60 um long. From
+# one leaf buffer their clock pins read up to 92 ps of slew at TT in S-top4
+# (V4), 188 of the 234 pins over the 60 ps limit. They are split by location
+# into groups of at most 16, each driven by a buffer at its centre from the
+# column's register leaf, which the balance below still delays as a whole.
+source $::env(FLOW_DIR)/mlse_monitor/fanout_tree.tcl
+proc column_sub_leaves {column pins register_net} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set index 0
+  foreach group [fanout_tree_split [lmap pin $pins {fanout_tree_item $pin}] 16] {
+    set xs [lmap item $group {lindex $item 0}]
+    set ys [lmap item $group {lindex $item 1}]
+    set buffer [odb::dbInst_create $block $master column_clock_sub_${column}_$index]
+    set net [odb::dbNet_create $block column_clk_sub_${column}_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $register_net
+    [$buffer findITerm Y] connect $net
+    foreach item $group {
+      [lindex $item 2] connect $net
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  puts "cts: column $column's [llength $pins] registers on $index sub-leaves"
+}
+
 set columns {}
 foreach pin $lane_clock_pins {
   lassign [$pin getAvgXY] -> pin_x pin_y
@@ -244,9 +274,7 @@ foreach pin_x [lsort -integer [dict keys $columns]] {
   [$register_leaf findITerm A] connect $column_net
   [$register_leaf findITerm Y] connect $register_net
   regexp {(\d+)$} [[[lindex $pins 0] getInst] getName] -> lane_index
-  foreach pin [dict get $column_clock_pins [expr {$lane_index / 2}]] {
-    $pin connect $register_net
-  }
+  column_sub_leaves $column [dict get $column_clock_pins [expr {$lane_index / 2}]] $register_net
   $register_leaf setLocation [expr {$pin_x + $outside}] $leaf_y
   $register_leaf setPlacementStatus PLACED
   dict set register_leaves $register_leaf [list $pins [dict get $column_clock_pins [expr {$lane_index / 2}]]]

@@ -19,7 +19,17 @@ set report_dir $::env(REPORT_DIR)
 # edits run inside an incremental global route, the cells that stand keep
 # their places, and each net with a new, resized or moved cell loses its
 # wires and is routed again.
-read_db $result_dir/5_route.odb
+#
+# The stage runs twice. repair_timing sees the nets that it makes or changes
+# without parasitics (EST-0027, wire load models), so E6's ECO read +5.6 ps
+# of setup and its routed result -40.0 ps at SS in S-top4, on a NAND2x2
+# driving 28 fF to a result entry's clock gate. The second round starts from
+# the first one's routed result, extracted again (ECO_ROUND 2).
+set eco_input $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
+set eco_round $::env(ECO_ROUND)
+set tag [expr {$eco_round == 1 ? "eco" : "eco$eco_round"}]
+read_db $result_dir/$eco_input.odb
 source $::env(FLOW_DIR)/mlse_monitor/corners.tcl
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
@@ -55,17 +65,17 @@ set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.10
 global_route -allow_congestion -congestion_iterations 25
 foreach corner $corner_names {
-  read_spef -corner $corner $result_dir/5_route.spef
+  read_spef -corner $corner $result_dir/$eco_input.spef
 }
 
-set eco_report $report_dir/eco_timing.txt
+set eco_report $report_dir/${tag}_timing.txt
 set file [open $eco_report w]
-puts $file "== extracted, before the ECO"
+puts $file "== extracted, before ECO round $eco_round"
 close $file
 timing_report $eco_report -append
-set balance_report $report_dir/eco_balance.txt
+set balance_report $report_dir/${tag}_balance.txt
 set file [open $balance_report w]
-puts $file [clock_summary "extracted, before the ECO"]
+puts $file [clock_summary "extracted, before ECO round $eco_round"]
 
 # every cell as it stands before the ECO
 set before [dict create]
@@ -109,7 +119,7 @@ for {set column 0} {[set leaf [$block findInst lane_clock_leaf_$column]] ne "NUL
   puts $file [format "%s: %d partition clock pins at %.1f ps against %.1f ps, %d buffers" \
     [$leaf getName] [llength $pins] $pin_mean $pin_target [expr {max($count, 0)}]]
   if {$count > 0} {
-    delay_loads [list [$leaf findITerm A]] $count eco_[$leaf getName] [$leaf getLocation]
+    delay_loads [list [$leaf findITerm A]] $count ${tag}_[$leaf getName] [$leaf getLocation]
     incr added $count
   }
 }
@@ -124,7 +134,7 @@ for {set column 0} {[set leaf [$block findInst column_clock_leaf_$column]] ne "N
   puts $file [format "%s: %d registers at %.1f ps against %.1f ps, %d buffers" \
     [$leaf getName] [llength $registers] $register_mean $target [expr {max($count, 0)}]]
   if {$count > 0} {
-    delay_loads [list [$leaf findITerm A]] $count eco_[$leaf getName] [$leaf getLocation]
+    delay_loads [list [$leaf findITerm A]] $count ${tag}_[$leaf getName] [$leaf getLocation]
     incr added $count
   }
 }
@@ -164,7 +174,7 @@ foreach clock {clk axi_clk} {
     if {$early < 0.6 * $limit} continue
     set count [expr {int(($early - 0.3 * $limit) / $buffer_delay + 0.5)}]
     set clock_pin [dict get $clock_pins $name]
-    delay_loads [list $clock_pin] $count eco_port_$port_index [[$clock_pin getInst] getLocation]
+    delay_loads [list $clock_pin] $count ${tag}_port_$port_index [[$clock_pin getInst] getLocation]
     incr port_index
     incr added $count
     puts $file [format "%s: port register %s %.1f ps before the mean, %d buffers" $clock $name $early $count]
@@ -178,8 +188,8 @@ close $file
 # extracts the result again and takes what is left by threshold swap.
 # A hold margin of 25 ps everywhere, for the -16.8 ps that S-top3 read at
 # SS on the partitions' sample inputs, put in 1,271 hold buffers on E6 and
-# left 245 router markers, so the margin stays at 5 ps until it can be
-# given to those inputs alone.
+# left 245 router markers, so the margin stays at 5 ps, and the flow
+# constraints give the partitions' inputs alone 22 ps more.
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 5 -skip_buffer_removal
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
@@ -232,7 +242,7 @@ dict for {name net} $rerouted {
   }
 }
 puts "eco: [dict size $changed] cells new or changed, [dict size $rerouted] nets routed again"
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/${tag}_congestion.rpt
 global_connect
 
 # The router can stop on a pin that has no access point (DRT-1231) on a net
@@ -268,7 +278,7 @@ proc route_changed {report iterations} {
   }
 }
 
-route_changed $report_dir/eco_drc.rpt 20
+route_changed $report_dir/${tag}_drc.rpt 20
 
 # The markers left by the router are counted. A missing report is an error,
 # not a count of zero.
@@ -313,7 +323,7 @@ proc marker_nets {block report} {
 # the keep-out's edge). The signal nets they name lose their wires and are
 # routed again from their guides, once, in three iterations. Supply rails
 # and obstructions stay.
-set marker_report $report_dir/eco_drc.rpt
+set marker_report $report_dir/${tag}_drc.rpt
 set markers [marker_count $marker_report]
 for {set round 1} {$round <= 1 && $markers > 0} {incr round} {
   set nets [marker_nets $block $marker_report]
@@ -324,7 +334,7 @@ for {set round 1} {$round <= 1 && $markers > 0} {incr round} {
     }
   }
   puts "eco: round $round of rip-up, $markers markers, [llength $nets] signal nets routed again"
-  set round_report $report_dir/eco_drc_ripup$round.rpt
+  set round_report $report_dir/${tag}_drc_ripup$round.rpt
   route_changed $round_report 3
   set round_markers [marker_count $round_report]
   puts "eco: round $round of rip-up left $round_markers markers"
@@ -336,11 +346,11 @@ for {set round 1} {$round <= 1 && $markers > 0} {incr round} {
   set markers $round_markers
 }
 check_antennas
-write_db $result_dir/5_3_eco.odb
-set file [open $report_dir/eco_markers.txt w]
-puts $file "router markers after the ECO: $markers"
+write_db $result_dir/$eco_output.odb
+set file [open $report_dir/${tag}_markers.txt w]
+puts $file "router markers after ECO round $eco_round: $markers"
 close $file
-puts "router markers after the ECO: $markers"
+puts "router markers after ECO round $eco_round: $markers"
 if {$markers} {
   puts "WARNING: $markers router markers left, see $marker_report"
 }
