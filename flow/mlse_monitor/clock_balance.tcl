@@ -107,3 +107,61 @@ proc lane_offset {} {
   }]
   return [expr {[mean $arrivals] + [view_latency SS] - [mean_arrival [register_clock_pins clk] arrival_max_rise]}]
 }
+
+# Registers on port paths, which sign-off holds within 5% of the period of
+# their clock's mean arrival: the ends of the paths from the data inputs
+# and the starts of the paths to the outputs. Returns a dict of their names.
+proc port_registers {} {
+  set data_inputs [get_ports [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] \
+    {^(clk|s_axi_aclk|rst_n|s_axi_aresetn|scan_en|test_mode)$}]]
+  set registers [dict create]
+  foreach path [find_timing_paths -from $data_inputs -path_delay max -group_path_count 20000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+      dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 20000 -endpoint_path_count 1] {
+    set pin [get_property $path startpoint]
+    if {![get_property $pin is_port]} {
+      dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  return $registers
+}
+
+# Moves a register's clock pin up the chain of skew buffers that the tree
+# stage put in front of it, by at most count buffers. Buffers left without
+# a load are removed. Returns the number of buffers skipped and the nets
+# whose loads changed, which must be routed again.
+proc undo_skew {clock_pin count} {
+  set block [ord::get_db_block]
+  set net [$clock_pin getNet]
+  set chain {}
+  for {set index 0} {$index < $count} {incr index} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match *_skew_delay_* [$inst getName]]} break
+    lappend chain $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  if {![llength $chain]} {
+    return [list 0 {}]
+  }
+  $clock_pin disconnect
+  $clock_pin connect $net
+  set changed [list [$net getName]]
+  foreach inst $chain {
+    set output [[$inst findITerm Y] getNet]
+    set input [[$inst findITerm A] getNet]
+    if {[llength [$output getITerms]] > 1} {
+      lappend changed [$output getName]
+      break
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    lappend changed [$input getName]
+  }
+  return [list [llength $chain] [lsort -unique $changed]]
+}

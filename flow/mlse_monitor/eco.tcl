@@ -141,10 +141,13 @@ for {set column 0} {[set leaf [$block findInst column_clock_leaf_$column]] ne "N
 
 # Registers on port paths must sit within 5% of the period of their clock's
 # mean arrival. The first register of scan chain 1 came 108 ps early in
-# S-top3 (110 ps in this stage's view), so early ones are delayed.
+# S-top3 (110 ps in this stage's view), so early ones are delayed. Result
+# entry 27's q[9] came 72.4 ps late in S-top4, behind skew buffers that the
+# tree stage had put in front of it for its input paths: a late one moves
+# up that chain.
 set port_index 0
-set data_inputs [get_ports [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] \
-  {^(clk|s_axi_aclk|rst_n|s_axi_aresetn|scan_en|test_mode)$}]]
+set skew_nets {}
+set port_registers [port_registers]
 foreach clock {clk axi_clk} {
   set limit [expr {0.05 * [get_property [get_clocks $clock] period]}]
   set arrivals [dict create]
@@ -155,29 +158,23 @@ foreach clock {clk axi_clk} {
     dict set clock_pins $name [sta::sta_to_db_pin $pin]
   }
   set mean [mean [dict values $arrivals]]
-  set port_registers [dict create]
-  foreach path [find_timing_paths -from $data_inputs -path_delay max -group_path_count 20000 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    if {![get_property $pin is_port]} {
-      dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
-    }
-  }
-  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 20000 -endpoint_path_count 1] {
-    set pin [get_property $path startpoint]
-    if {![get_property $pin is_port]} {
-      dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
-    }
-  }
   dict for {name -} $port_registers {
     if {![dict exists $arrivals $name]} continue
     set early [expr {$mean - [dict get $arrivals $name]}]
-    if {$early < 0.6 * $limit} continue
-    set count [expr {int(($early - 0.3 * $limit) / $buffer_delay + 0.5)}]
     set clock_pin [dict get $clock_pins $name]
-    delay_loads [list $clock_pin] $count ${tag}_port_$port_index [[$clock_pin getInst] getLocation]
-    incr port_index
-    incr added $count
-    puts $file [format "%s: port register %s %.1f ps before the mean, %d buffers" $clock $name $early $count]
+    if {$early >= 0.6 * $limit} {
+      set count [expr {int(($early - 0.3 * $limit) / $buffer_delay + 0.5)}]
+      delay_loads [list $clock_pin] $count ${tag}_port_$port_index [[$clock_pin getInst] getLocation]
+      incr port_index
+      incr added $count
+      puts $file [format "%s: port register %s %.1f ps before the mean, %d buffers" $clock $name $early $count]
+    } elseif {-$early >= 0.6 * $limit} {
+      set count [expr {int((-$early - 0.3 * $limit) / $buffer_delay + 0.5)}]
+      lassign [undo_skew $clock_pin $count] skipped nets
+      lappend skew_nets {*}$nets
+      puts $file [format "%s: port register %s %.1f ps after the mean, %d of %d skew buffers skipped" \
+        $clock $name [expr {-$early}] $skipped $count]
+    }
   }
 }
 puts "eco: $added clock delay buffers"
@@ -233,6 +230,14 @@ dict for {name -} $changed {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
     dict set rerouted [$net getName] $net
+  }
+}
+# the nets whose loads the skew chains' changes moved; a chain that a later
+# register emptied is gone with its nets
+foreach name $skew_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set rerouted $name $net
   }
 }
 dict for {name net} $rerouted {
