@@ -13,8 +13,9 @@ failed=0
 source scripts/steps.sh
 
 # The partition's run must end before the top's, whose levels check reads it.
-step lane_signoff make lane-signoff THREADS=$threads
-step top_signoff make top-signoff THREADS=$threads
+# Each run records its figures in runs/signoff.csv.
+step lane_signoff make lane-signoff THREADS=$threads SIGNOFF_ARGS=--record
+step top_signoff make top-signoff THREADS=$threads SIGNOFF_ARGS=--record
 
 # targets that sign-off does not measure
 step lane_floorplan make lane-check-floorplan THREADS=$threads
