@@ -177,6 +177,108 @@ foreach clock {clk axi_clk} {
     }
   }
 }
+# In the second round, on the first round's routed and extracted result:
+#
+# A register that launches a failing setup path, and that the tree stage
+# clocked late by skew buffers for its own input paths, moves up that chain
+# as far as its inputs allow. E7's first round left u_lane6/cap_stop at
+# -6.7 ps: the scheduler register that drives it came 1,210 ps after the
+# clock pin on R17's global routes, 370 ps after the core registers' mean.
+#
+# Clock leaves whose register clock pins read more than clock_slew_limit
+# of slew at the slow corner are split in two, a buffer at the centre of
+# each half. Sign-off holds register clock pins to 60 ps at TT. In S-top4,
+# 46 of the pins over that hung on result entries' gated leaves of 8 to 14
+# registers over about 75 um; they are wire-bound (a BUFx16f in place of
+# their BUFx12f took 84.3 ps to 82.7 ps at TT on V4), and at SS they read
+# about 5% over TT.
+set clock_slew_limit 52.0
+proc undo_launch_skew {} {
+  set nets {}
+  set moved 0
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match *_skew_delay_* [[$driver getInst] getName]]} continue
+    set cell [get_cells -of_objects $pin]
+    set output_slack 1e30
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      set slack [get_property $output slack_max]
+      if {[string is double -strict $slack] && $slack < $output_slack} {
+        set output_slack $slack
+      }
+    }
+    if {$output_slack >= 0} continue
+    set input_slack 1e30
+    foreach data [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_full_name $data] eq [get_full_name $pin]} continue
+      set slack [get_property $data slack_max]
+      if {[string is double -strict $slack] && $slack < $input_slack} {
+        set input_slack $slack
+      }
+    }
+    set count [expr {min(int(ceil(-$output_slack / $::buffer_delay)), int(($input_slack - 10.0) / $::buffer_delay))}]
+    if {$count < 1} continue
+    lassign [undo_skew $iterm $count] skipped changed
+    lappend nets {*}$changed
+    incr moved
+    puts [format "eco: %s launches at %.1f ps of setup slack, %d skew buffers skipped, inputs at %.1f ps" \
+      [get_full_name $cell] $output_slack $skipped $input_slack]
+  }
+  return [list $moved $nets]
+}
+
+proc split_slow_leaves {tag} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set leaves [dict create]
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $::clock_slew_limit} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict set leaves [$net getName] $net
+  }
+  set index 0
+  dict for {name net} $leaves {
+    set items {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend items [fanout_tree_item $iterm]
+      }
+    }
+    if {[llength $items] < 2} continue
+    foreach group [fanout_tree_split $items [expr {([llength $items] + 1) / 2}]] {
+      set xs [lmap item $group {lindex $item 0}]
+      set ys [lmap item $group {lindex $item 1}]
+      set buffer [odb::dbInst_create $block $master ${tag}_clock_split_$index]
+      set half [odb::dbNet_create $block ${tag}_clock_half_$index]
+      $half setSigType CLOCK
+      foreach item $group {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $half
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $half
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      incr index
+    }
+  }
+  return [list [dict size $leaves] $index]
+}
+
+if {$eco_round == 2} {
+  source $::env(FLOW_DIR)/mlse_monitor/fanout_tree.tcl
+  lassign [undo_launch_skew] moved nets
+  lappend skew_nets {*}$nets
+  puts $file "$moved launching registers moved up their skew chains"
+  lassign [split_slow_leaves $tag] leaves buffers
+  puts $file "$leaves clock leaves over $clock_slew_limit ps at SS split by $buffers buffers"
+  puts "eco: $moved launching registers moved up their skew chains, $leaves clock leaves split by $buffers buffers"
+}
 puts "eco: $added clock delay buffers"
 puts $file [clock_summary "after the clock delays, before routing"]
 close $file
