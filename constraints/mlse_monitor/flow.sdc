@@ -38,6 +38,10 @@ set_max_delay -ignore_clock_latency 2500 -from [get_ports s_axi_aresetn] \
 # Hold at the partitions' inputs read about 21 ps worse in sign-off than in
 # the flow's own extracted timing: -16.8 ps at SS in S-top3 after the flow
 # had met 5 ps, and +4.6 ps in S-top4 after it had met 25 ps. The flow holds
-# those checks alone 22 ps more, through the partitions' clock pins, whose
-# hold uncertainty replaces the clocks' 8 ps. Setup is unchanged.
+# those checks alone 22 ps more, through the partitions' clock pins. An
+# uncertainty on a pin replaces the clock's for both checks, so setup keeps
+# the clocks' 35 ps there: with -hold alone, R17 to E7 read setup at the
+# partitions' inputs with none, and V5 missed u_lane6/cap_stop by 42.6 ps
+# with the sign-off constraints where the flow read 7.6 ps.
+set_clock_uncertainty -setup 35 [get_pins u_lane*/clk]
 set_clock_uncertainty -hold 30 [get_pins u_lane*/clk]

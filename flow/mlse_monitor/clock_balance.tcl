@@ -165,3 +165,53 @@ proc undo_skew {clock_pin count} {
   }
   return [list [llength $chain] [lsort -unique $changed]]
 }
+
+# Clocks a register earlier by moving its clock pin up its tree, buffer by
+# buffer, until it gains needed ps or the next step would pass allowed ps,
+# or take the pin to a net with no pin within 40 um of it, which would hang
+# a long unbuffered stub on the clock. Buffers left without a
+# load are removed. Returns the gain and the nets whose loads changed,
+# which must be routed again.
+proc advance_clock {pin needed allowed} {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [[$iterm getInst] getLocation] register_x register_y
+  set arrival [get_property $pin arrival_max_rise]
+  set net [$iterm getNet]
+  set target ""
+  set gain 0
+  for {set level 0} {$level < 20} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    set step [expr {$arrival - [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
+    if {$step > $allowed} break
+    set nearest 1e30
+    foreach other [[[$inst findITerm A] getNet] getITerms] {
+      lassign [[$other getInst] getLocation] x y
+      set nearest [expr {min($nearest, abs($x - $register_x) + abs($y - $register_y))}]
+    }
+    if {$nearest > 40 * $::dbu} break
+    set net [[$inst findITerm A] getNet]
+    set target $net
+    set gain $step
+    if {$gain >= $needed} break
+  }
+  if {$target eq ""} {
+    return [list 0 {}]
+  }
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $target
+  set changed [list [$target getName]]
+  # buffers whose output lost its last load go, up to the new driver
+  while {$old ne $target && [llength [$old getITerms]] == 1} {
+    set inst [[$old getFirstOutput] getInst]
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $old
+    set old $input
+  }
+  lappend changed [$old getName]
+  return [list $gain [lsort -unique $changed]]
+}

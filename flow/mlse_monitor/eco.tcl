@@ -279,6 +279,58 @@ if {$eco_round == 2} {
   puts $file "$leaves clock leaves over $clock_slew_limit ps at SS split by $buffers buffers"
   puts "eco: $moved launching registers moved up their skew chains, $leaves clock leaves split by $buffers buffers"
 }
+# In the third round, on the second round's routed and extracted result,
+# each register that launches a failing setup path is clocked earlier along
+# its own tree, as far as its inputs allow. V5 (E7 and its threshold swap)
+# left u_lane6/cap_stop at -42.6 ps: its scheduler register stands beside
+# u_lane6 on the east edge, 400 ps of clock wire buffers from its tree's
+# branch in the west, with 74 ps of setup slack at its input. Two capture
+# enables into u_lane6 and u_lane7 (-25.4 and -27.3 ps) sat at the end of
+# an ungated leaf's delay chain with 144 ps or more at their inputs.
+proc advance_launching {} {
+  # The paths are read first: editing the netlist frees them.
+  set candidates [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $path startpoint]
+    if {[get_property $pin is_port]} continue
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if {[dict exists $candidates $name]} continue
+    foreach cell_pin [get_pins -of_objects $cell] {
+      if {[get_property $cell_pin name] eq "CLK"} {
+        dict set candidates $name [list $cell $cell_pin [get_property $path slack]]
+      }
+    }
+  }
+  set nets {}
+  set moved 0
+  dict for {name candidate} $candidates {
+    lassign $candidate cell clock_pin slack
+    set input_slack 1e30
+    foreach data [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $data name] eq "CLK"} continue
+      set data_slack [get_property $data slack_max]
+      if {[string is double -strict $data_slack] && $data_slack < $input_slack} {
+        set input_slack $data_slack
+      }
+    }
+    set allowed [expr {$input_slack - 10.0}]
+    if {$allowed < 10.0} continue
+    lassign [advance_clock $clock_pin [expr {10.0 - $slack}] $allowed] gain changed
+    if {$gain <= 0} continue
+    lappend nets {*}$changed
+    incr moved
+    puts [format "eco: %s clocked %.1f ps earlier for %.1f ps of setup, inputs at %.1f ps" \
+      $name $gain $slack $input_slack]
+  }
+  return [list $moved $nets]
+}
+
+if {$eco_round == 3} {
+  lassign [advance_launching] moved nets
+  lappend skew_nets {*}$nets
+  puts $file "$moved launching registers clocked earlier along their trees"
+}
 puts "eco: $added clock delay buffers"
 puts $file [clock_summary "after the clock delays, before routing"]
 close $file
