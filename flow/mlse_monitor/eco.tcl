@@ -326,10 +326,81 @@ proc advance_launching {} {
   return [list $moved $nets]
 }
 
+# Also in the third round, buffers on a setup path with less than 25 ps of
+# slack whose input and loads all stand within 10 um of them are removed
+# where the path's endpoint has over 100 ps of hold slack. On V6 the capture stop into
+# u_lane6 passed three BUFx6f in a row, 45 ps, with the register, the
+# buffers and the partition's pin inside 3 um and 305 ps of hold slack.
+# Each removed buffer's driver is routed again.
+proc local_buffer {inst} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach term {A Y} {
+    foreach iterm [[[$inst findITerm $term] getNet] getITerms] {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {!$found || abs($pin_x - $x) + abs($pin_y - $y) > 10 * $::dbu} {
+        return 0
+      }
+    }
+    if {[llength [[[$inst findITerm $term] getNet] getBTerms]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc remove_idle_buffers {} {
+  set block [ord::get_db_block]
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay max -slack_max 25 -group_path_count 1000 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    if {![get_property $endpoint is_port]} {
+      lappend endpoints $endpoint
+    }
+  }
+  set names [dict create]
+  set drivers [dict create]
+  foreach endpoint $endpoints {
+    set hold [get_property $endpoint slack_min]
+    if {![string is double -strict $hold] || $hold < 100.0} continue
+    set net [[sta::sta_to_db_pin $endpoint] getNet]
+    for {set stage 0} {$stage < 12 && $net ne "NULL"} {incr stage} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] && [$net getSigType] eq "SIGNAL" && [local_buffer $inst]} {
+        dict set names [$inst getName] 1
+        set input_driver [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$input_driver ne "NULL"} {
+          dict set drivers [[$input_driver getInst] getName] 1
+        }
+      } elseif {![string match INV* $master] && ![string match BUF* $master]} {
+        break
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  # remove_buffers with no argument would strip every buffer, the clock
+  # tree too
+  if {[dict size $names]} {
+    remove_buffers {*}[dict keys $names]
+  }
+  # a removed buffer's driver that was itself removed leaves the one above
+  return [list [dict size $names] [lmap name [dict keys $drivers] {
+    expr {[dict exists $names $name] ? [continue] : $name}
+  }]]
+}
+
+set touched {}
 if {$eco_round == 3} {
   lassign [advance_launching] moved nets
   lappend skew_nets {*}$nets
   puts $file "$moved launching registers clocked earlier along their trees"
+  lassign [remove_idle_buffers] removed touched
+  puts $file "$removed buffers removed from paths within 25 ps of setup"
+  puts "eco: $removed buffers removed from paths within 25 ps of setup"
 }
 puts "eco: $added clock delay buffers"
 puts $file [clock_summary "after the clock delays, before routing"]
@@ -352,6 +423,11 @@ foreach inst [$block getInsts] {
   if {![dict exists $before $name]} {
     dict set changed $name 1
   } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    dict set changed $name 1
+  }
+}
+foreach name $touched {
+  if {[$block findInst $name] ne "NULL"} {
     dict set changed $name 1
   }
 }
