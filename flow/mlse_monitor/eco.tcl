@@ -58,6 +58,94 @@ proc timing_report {report mode} {
   tee -quiet -append -file $report {report_check_types -max_slew -max_capacitance -violators}
 }
 
+# Also in the third round, buffers on a setup path with less than 25 ps of
+# slack whose input and loads all stand within 10 um of them are removed
+# where the path's endpoint has over 100 ps of hold slack. On V6 the capture stop into
+# u_lane6 passed three BUFx6f in a row, 45 ps, with the register, the
+# buffers and the partition's pin inside 3 um and 305 ps of hold slack.
+# Each removed buffer's driver is routed again. This runs before the
+# stage's global route, on the extraction.
+proc local_buffer {inst} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach term {A Y} {
+    foreach iterm [[[$inst findITerm $term] getNet] getITerms] {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {!$found || abs($pin_x - $x) + abs($pin_y - $y) > 10 * $::dbu} {
+        return 0
+      }
+    }
+    if {[llength [[[$inst findITerm $term] getNet] getBTerms]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc remove_idle_buffers {} {
+  set block [ord::get_db_block]
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay max -slack_max 25 -group_path_count 1000 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    if {![get_property $endpoint is_port]} {
+      lappend endpoints $endpoint
+    }
+  }
+  set names [dict create]
+  set drivers [dict create]
+  foreach endpoint $endpoints {
+    set hold [get_property $endpoint slack_min]
+    if {![string is double -strict $hold] || $hold < 100.0} continue
+    set net [[sta::sta_to_db_pin $endpoint] getNet]
+    for {set stage 0} {$stage < 12 && $net ne "NULL"} {incr stage} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] && [$net getSigType] eq "SIGNAL" && [local_buffer $inst]} {
+        dict set names [$inst getName] 1
+        set input_driver [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$input_driver ne "NULL"} {
+          dict set drivers [[$input_driver getInst] getName] 1
+        }
+      } elseif {![string match INV* $master] && ![string match BUF* $master]} {
+        break
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  # Each buffer's loads move to its input net, and the buffer and its
+  # output net go. The stage's incremental global route cannot follow
+  # remove_buffers (GRT-0703), so this runs before the global route.
+  foreach name [dict keys $names] {
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  # a removed buffer's driver that was itself removed leaves the one above
+  return [list [dict size $names] [lmap name [dict keys $drivers] {
+    expr {[dict exists $names $name] ? [continue] : $name}
+  }]]
+}
+
+set touched {}
+if {$eco_round == 3} {
+  foreach corner $corner_names {
+    read_spef -corner $corner $result_dir/$eco_input.spef
+  }
+  lassign [remove_idle_buffers] removed touched
+  puts "eco: $removed buffers removed from paths within 25 ps of setup"
+}
+
 # The route stage's global route, with its layers and adjustments, gives
 # guides to the nets that the ECO changes. Estimated parasitics are not
 # loaded beside the extracted ones, which stops repair (EST-0104).
@@ -326,81 +414,10 @@ proc advance_launching {} {
   return [list $moved $nets]
 }
 
-# Also in the third round, buffers on a setup path with less than 25 ps of
-# slack whose input and loads all stand within 10 um of them are removed
-# where the path's endpoint has over 100 ps of hold slack. On V6 the capture stop into
-# u_lane6 passed three BUFx6f in a row, 45 ps, with the register, the
-# buffers and the partition's pin inside 3 um and 305 ps of hold slack.
-# Each removed buffer's driver is routed again.
-proc local_buffer {inst} {
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  foreach term {A Y} {
-    foreach iterm [[[$inst findITerm $term] getNet] getITerms] {
-      lassign [$iterm getAvgXY] found pin_x pin_y
-      if {!$found || abs($pin_x - $x) + abs($pin_y - $y) > 10 * $::dbu} {
-        return 0
-      }
-    }
-    if {[llength [[[$inst findITerm $term] getNet] getBTerms]]} {
-      return 0
-    }
-  }
-  return 1
-}
-
-proc remove_idle_buffers {} {
-  set block [ord::get_db_block]
-  set endpoints {}
-  foreach path [find_timing_paths -path_delay max -slack_max 25 -group_path_count 1000 -endpoint_path_count 1] {
-    set endpoint [get_property $path endpoint]
-    if {![get_property $endpoint is_port]} {
-      lappend endpoints $endpoint
-    }
-  }
-  set names [dict create]
-  set drivers [dict create]
-  foreach endpoint $endpoints {
-    set hold [get_property $endpoint slack_min]
-    if {![string is double -strict $hold] || $hold < 100.0} continue
-    set net [[sta::sta_to_db_pin $endpoint] getNet]
-    for {set stage 0} {$stage < 12 && $net ne "NULL"} {incr stage} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} break
-      set inst [$driver getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] && [$net getSigType] eq "SIGNAL" && [local_buffer $inst]} {
-        dict set names [$inst getName] 1
-        set input_driver [[[$inst findITerm A] getNet] getFirstOutput]
-        if {$input_driver ne "NULL"} {
-          dict set drivers [[$input_driver getInst] getName] 1
-        }
-      } elseif {![string match INV* $master] && ![string match BUF* $master]} {
-        break
-      }
-      set net [[$inst findITerm A] getNet]
-    }
-  }
-  # remove_buffers with no argument would strip every buffer, the clock
-  # tree too
-  if {[dict size $names]} {
-    remove_buffers {*}[dict keys $names]
-  }
-  # a removed buffer's driver that was itself removed leaves the one above
-  return [list [dict size $names] [lmap name [dict keys $drivers] {
-    expr {[dict exists $names $name] ? [continue] : $name}
-  }]]
-}
-
-set touched {}
 if {$eco_round == 3} {
   lassign [advance_launching] moved nets
   lappend skew_nets {*}$nets
   puts $file "$moved launching registers clocked earlier along their trees"
-  lassign [remove_idle_buffers] removed touched
-  puts $file "$removed buffers removed from paths within 25 ps of setup"
-  puts "eco: $removed buffers removed from paths within 25 ps of setup"
 }
 puts "eco: $added clock delay buffers"
 puts $file [clock_summary "after the clock delays, before routing"]
