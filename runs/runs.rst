@@ -935,6 +935,96 @@ area over the core.
      - 0
      - not run
      - as R13
+   * - S9 (lane)
+     - 37b1f88
+     - ``mlse_lane``
+     - full sign-off run on S8's layout with the mutant row taken out (four jobs, 16 threads on the machine); SIGNOFF FAIL on the mutant row alone (25 of 30)
+     - +83.7
+     - 0
+     - +7.4
+     - 0
+     - clean
+     - as S7
+   * - S10 (lane)
+     - c0d7868
+     - ``mlse_lane``
+     - full sign-off run on S8's layout with the row back; SIGNOFF OPEN on the mutant row alone
+     - +83.7
+     - 0
+     - +7.4
+     - 0
+     - clean
+     - as S7
+   * - R17 (top)
+     - RTL 0791f91, flow 8482063 (route stage's rule of 8d09930)
+     - ``mlse_monitor``
+     - rebuild from synthesis with S8's partition, column sub-leaves and 30 ps of hold uncertainty at the partitions' clock pins, through the global route (experiment clone, eight threads)
+     - -14.1
+     - -14.1
+     - +10.3
+     - 0
+     - routed as D9
+     - as R13
+   * - D9 (top)
+     - as R17
+     - ``mlse_monitor``
+     - detailed route of R17 (24 minutes), extracted on the flow constraints
+     - -75.0
+     - -5,776.3
+     - -9.8
+     - 0
+     - 0 router markers
+     - as R13
+   * - E7 (top)
+     - 33bcc22 (first round), c0d7868 (second round)
+     - ``mlse_monitor``
+     - two ECO rounds: 15 clock delay buffers, 21 slew buffers, 26 cells resized, 5 hold buffers, one late port register off its skew chain, 47 clock leaves split by 92 buffers
+     - -38.2 (before round 2)
+     - -2,101.0
+     - +5.8
+     - 0
+     - 0 router markers
+     - as R13
+   * - V5 (top)
+     - c0d7868
+     - ``mlse_monitor``
+     - 25 threshold swaps on E7, final stage and GDS (sign-off constraints)
+     - -42.6
+     - -109.7
+     - -0.7
+     - 0
+     - 0 router markers
+     - as R13
+   * - S-top5 (top)
+     - V5 (RTL 0791f91)
+     - ``mlse_monitor``
+     - full sign-off run on V5, signoff 1.6d, seven jobs, ``--record``; SIGNOFF FAIL on the clock and record rows that nothing failed under
+     - -42.6 (SS, 3 endpoints)
+     - -95.4
+     - -1.9 (SS)
+     - 0
+     - 759 M4.W.3 findings
+     - as R13
+   * - V6 (top)
+     - 43bf120
+     - ``mlse_monitor``
+     - third ECO round (4 registers clocked earlier, 74 hold buffers), threshold swap, final stage (sign-off constraints)
+     - -26.5
+     - -26.5
+     - +5.2
+     - 0
+     - 0 router markers
+     - as R13
+   * - V7 (top)
+     - b7260e2
+     - ``mlse_monitor``
+     - third ECO round again: 9 idle buffers removed first, 3 registers clocked earlier, 74 hold buffers, 166 nets routed again; 11 threshold swaps, final stage and GDS (sign-off constraints)
+     - +5.0
+     - 0
+     - +5.2
+     - 0
+     - 0 router markers
+     - as R13
 
 Synthesis cell counts against the requirements' estimates: the lane 47,148
 against 26,000 (commit 9550848), the top's own logic 17,771 against 14,000
@@ -945,5 +1035,5 @@ macros), ``lane_place.rst`` (L1 and L2), ``lane_clock_tree.rst`` (C1 to C4), ``l
 ``lane_signoff.rst`` (S1), ``lane_second_pass.rst`` (L3 to S3), ``top_floorplan_place.rst`` (T1),
 ``top_clock_tree.rst`` (C1 to C5 of the top), ``top_route.rst`` (G1 to G4, T2 and T3),
 ``top_second_pass.rst`` (S4, T4 to G8, F1 to F3, N1), ``top_third_pass.rst`` (J1, P1 to P9, R1 of
-the top), ``top_fourth_pass.rst`` (S5, T6, C7 and R2 of the top, J2 to J5, K1 to K4, T7, C8 and R3 of the top), ``top_fifth_pass.rst`` (T8 to R7 of the top and what followed), ``top_sixth_pass.rst`` (D4, E1 to E3, V1, S-top1 and the flat timing and scan shift runs on V1), ``top_seventh_pass.rst`` (X1, C13, C14, R9, D5, V2 and P8), ``top_eighth_pass.rst`` (S6, S7, P9, C15 to C21, R10 to R15, D6), ``top_ninth_pass.rst`` (D7, E5, V3, S-top3, S8, R16 to V4 and S-top4). The lane's R3 slack is the flow's own, with ``scan_en``
+the top), ``top_fourth_pass.rst`` (S5, T6, C7 and R2 of the top, J2 to J5, K1 to K4, T7, C8 and R3 of the top), ``top_fifth_pass.rst`` (T8 to R7 of the top and what followed), ``top_sixth_pass.rst`` (D4, E1 to E3, V1, S-top1 and the flat timing and scan shift runs on V1), ``top_seventh_pass.rst`` (X1, C13, C14, R9, D5, V2 and P8), ``top_eighth_pass.rst`` (S6, S7, P9, C15 to C21, R10 to R15, D6), ``top_ninth_pass.rst`` (D7, E5, V3, S-top3, S8, R16 to V4 and S-top4), ``top_tenth_pass.rst`` (S9, S10, R17 to V7, S-top5 and S-top6). The lane's R3 slack is the flow's own, with ``scan_en``
 free and in-session extraction, and reads hold 35 ps worse than sign-off's.

@@ -159,3 +159,38 @@ on ``u_lane6/cap_stop`` and hold +5.2 ps with the sign-off constraints:
 the moved clock pin gained 21 ps once routed, and the path still ran
 through three BUFx6f in a row inside 3 um, with 305 ps of hold slack.
 Commit b0d9cba removes such buffers, and the round was run again (V7).
+
+V7's third round removed 9 buffers first (by moving their loads to their
+input nets before the stage's global route, since its incremental global
+route had stopped on ``remove_buffers`` with GRT-0703), clocked the two
+capture enables and the reset synchronizer's output stage earlier as in
+V6, put in 74 hold buffers and routed 166 nets again with no marker. The
+vt stage then read setup -5.2 ps and hold +5.2 ps, and 11 swaps took setup
+to +5.0 ps with the sign-off constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup at SS (ps)
+     - Hold (ps)
+     - Router markers
+   * - V6, sign-off constraints
+     - -26.5
+     - +5.2
+     - 0
+   * - E7 third round, again, extracted in the vt stage
+     - -5.2
+     - +5.2
+     - 0
+   * - V7, after 11 swaps
+     - +5.0
+     - +5.2
+     - 0
+   * - V7, flat across the hierarchy
+     - +6.8
+     - +9.5 (shift, FF)
+     - n/a
+
+Flat timing on V7 passes all 12 mode and corner checks
+(``runs/mlse_monitor/flat_timing_v7.txt``), so its pending row is removed.

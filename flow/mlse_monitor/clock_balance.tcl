@@ -168,8 +168,10 @@ proc undo_skew {clock_pin count} {
 
 # Clocks a register earlier by moving its clock pin up its tree, buffer by
 # buffer, until it gains needed ps or the next step would pass allowed ps,
-# or take the pin to a net with no pin within 40 um of it, which would hang
-# a long unbuffered stub on the clock. Buffers left without a
+# or take the pin to a net whose driver stands more than 40 um away. With
+# any pin of the net within 40 um instead, V7 put the core reset
+# synchronizer's output stage at the far end of a 150 um clock net, 3.6 um
+# from its load, and sign-off read 187 ps of clock slew there at TT. Buffers left without a
 # load are removed. Returns the gain and the nets whose loads changed,
 # which must be routed again.
 proc advance_clock {pin needed allowed} {
@@ -186,12 +188,10 @@ proc advance_clock {pin needed allowed} {
     if {![string match BUF* [[$inst getMaster] getName]]} break
     set step [expr {$arrival - [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
     if {$step > $allowed} break
-    set nearest 1e30
-    foreach other [[[$inst findITerm A] getNet] getITerms] {
-      lassign [[$other getInst] getLocation] x y
-      set nearest [expr {min($nearest, abs($x - $register_x) + abs($y - $register_y))}]
-    }
-    if {$nearest > 40 * $::dbu} break
+    set upstream [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$upstream eq "NULL"} break
+    lassign [[$upstream getInst] getLocation] x y
+    if {abs($x - $register_x) + abs($y - $register_y) > 40 * $::dbu} break
     set net [[$inst findITerm A] getNet]
     set target $net
     set gain $step

@@ -11,63 +11,64 @@ hardened lane partition, `mlse_lane`, each with eight `fakeregfile_64x64`
 macros.
 
 ![Routed lane partition, eight macros along the north edge](runs/mlse_lane/final_layout_small.png)
-![Routed top (V4): eight partitions, the band around the keep-out](runs/mlse_monitor/final_layout_v4_small.png)
+![Routed top (V7): eight partitions, the band around the keep-out](runs/mlse_monitor/final_layout_v7_small.png)
 
 The design is **not signed off**. The lane partition is routed, streamed to
-GDS and has its hand-off views; its full sign-off run passes every check but
-the mutant bar, which stays open because the sign-off command's bounded
-proof leaves five survivors undecided (listed in `signoff/pending`). The
-latest lane run, S7 at commit 37b7d5b, reads setup +83.7 ps and hold
-+7.4 ps, and S8 (commit 5dbd734) repeats it with new macro vias. The top
-of RTL aabc611 was routed to GDS for the first time in this pass (V3) and
-signed off as S-top3: SIGNOFF FAIL, with setup met at every corner. Its
-gate simulation found a reset fault of the RTL at power-up, which commit
-0791f91 fixes. The top built again with that RTL (V4) passes the gate
-simulation and hold at every corner in sign-off (S-top4, function, timing
-and clock groups only), misses setup by 40.0 ps on two reset paths, and
-has 245 router markers from its ECO. The runs of this pass are in
-`runs/top_ninth_pass.rst`.
+GDS and has its hand-off views; its full sign-off run S10 (commit c0d7868,
+S8's layout) passes every check but the mutant bar, a row of the command's
+own in `signoff/pending`: the command's bounded proof decides survivor 31
+in some runs and not in others (26 or 25 of 30, bar 26). S10 reads setup
++83.7 ps and hold +7.4 ps. The top was built again in this pass with S8's
+partition (R17 to V7, `runs/top_tenth_pass.rst`). Its latest layout, V7
+(scripts of commit b7260e2 for its last stages), meets setup and hold in
+flat timing across the hierarchy at every corner and mode (12 of 12), and
+S-top6 is its full sign-off run: @@S6VERDICT@@. The
+checks that hold the top are @@S6OPEN@@.
 
 ## Targets and results
 
 Each figure names the run that gave it; the runs are listed in
-[runs/runs.rst](runs/runs.rst) with their commits. S7 is the lane's latest
-build and full sign-off run (commit 37b7d5b, experiment clone, four
-threads), S3 to S6 its earlier full sign-off runs, L3 the lane's placement
-in the pass of S3. For the top, V3 is the final layout of RTL aabc611
-(global route R15 at commit 70fd0c7, four threads; detailed route D7 and
-the ECO stage E5 of commit 952dcee), S-top3 its full sign-off run
-(signoff 1.6d, the partition of S7), V1 the final layout of the earlier
-RTL (commit a5e12b2) and S-top1 its sign-off run, T1 the top's first
-placement (commit 68258b4), and "bench" the sign-off command's bench check
-of both levels in CI. V4 is the final layout of RTL 0791f91 (flow of
-commit 00c515c, four threads, ECO stage E6 with a 25 ps hold margin), and
-S-top4 its sign-off run of the function, timing and clock groups.
+[runs/runs.rst](runs/runs.rst) with their commits. S10 is the lane's latest
+full sign-off run (commit c0d7868) on S8's layout (commit 5dbd734,
+experiment clone, four threads), S3 to S9 its earlier ones, L3 the lane's
+placement in the pass of S3. For the top, V7 is the latest final layout of
+RTL 0791f91 (experiment clone, eight threads): R17 built with the scripts
+of commit 8482063, detailed route D9, the ECO stage E7's first two rounds
+(commits 33bcc22 and c0d7868) and its third round and the threshold swap
+with those of commit b7260e2; the flow constraints had no setup
+uncertainty at the partitions' pins until commit 43bf120, which the third
+round used. S-top6 is V7's full sign-off run (signoff 1.6d, ten jobs, the
+partition of S8 and its report S10), and S-top5 that of V5, the layout
+before E7's third round. V3 is the final layout of RTL aabc611 and S-top3
+its sign-off run, V4 the first of RTL 0791f91, V1 and S-top1 those of the
+earlier RTL (commit a5e12b2), T1 the top's first placement (commit
+68258b4), and "bench" the sign-off command's bench check of both levels in
+CI.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | lane +83.7 ps after routing (S7, S8); top of RTL aabc611 +7.5 ps in sign-off, every corner and mode met (S-top3, flat V3); top of RTL 0791f91 -40.0 ps at SS on two paths from the core reset synchronizer (S-top4, flat V4, open) | S7, S8, S-top3, S-top4 |
-| Hold at every corner | met | lane +7.4 ps (worst of all corners); top of RTL 0791f91 met at every corner in both modes, in sign-off and flat (S-top4, flat V4); V3 had missed by 16.8 ps at SS on the sample inputs and by 30.4 ps in shift mode | S7, S-top4, S-top3 |
+| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | lane +83.7 ps after routing (S7 to S10); top of RTL 0791f91 @@S6SETUP@@ in sign-off, +6.8 ps flat (V7); V5 had missed by 42.6 ps on a scheduler's capture stop into `u_lane6` (S-top5) | S10, S-top6, flat V7, S-top5 |
+| Hold at every corner | met | lane +7.4 ps (worst of all corners); top @@S6HOLD@@ in sign-off, met at every corner and mode flat (worst +9.5 ps, shift FF; V7) | S10, S-top6, flat V7 |
 | Uncertainty | 35 ps setup, 8 ps hold | in every SDC; sign-off's sdc check passes | S-top3, CI |
 | Lane port delays | 440 ps | in the top's SDC; sign-off's constrained check passes | S-top3 |
 | AXI and `irq` delays | 1.25 ns against the AXI clock | in the top's SDC; sign-off's constrained check passes | S-top3 |
-| Modes | functional and scan shift | both signed off at the lane; top setup met in both, shift hold open (above) | S7, S-top3 |
+| Modes | functional and scan shift | both signed off at the lane; top: both met in flat timing on V7, sign-off above | S10, flat V7, S-top6 |
 | SLVT share | at most 32% | lane 18.3% of placed instances, top 9.8% | L3, T1 |
 | Starting utilization, partition | 50% | 50.0% | L3 |
 | Channels between partitions | at most 10 um | 9.99 um between rows, 9.98 um between columns | `make top-check-floorplan` |
 | Keep-out | about 5% of the outline | 103.73 um square, 5.00% | `make top-check-floorplan` |
-| Static drop, partition | 1% (its share of 3%) | 0.82% | S3 to S7 |
-| Static drop, top | 2% (its share of 3%) | sign-off reads 2.61% on VDD and 2.52% on VSS with each partition joined at one node (open, a row of the command in `signoff/pending`); the project's own check with each partition's 80.6 mW drawn at its feed crossings reads 0.53% on VDD and 0.59% on VSS on the floorplan grid | S-top3; `make top-check-drop` on the floorplan |
+| Static drop, partition | 1% (its share of 3%) | 0.97% with the VIA45 arrays at the macros (S9, S10; 0.82% in S3 to S7) | S10 |
+| Static drop, top | 2% (its share of 3%) | sign-off reads @@S6IR@@ with each partition joined at one node (open, a row of the command in `signoff/pending`); the project's own check with each partition's 80.6 mW drawn at its feed crossings reads @@DROPV7@@ on V7's final database and 0.61% and 0.59% on V4's | S-top6; `make top-check-drop` on V7 and V4 |
 | Updates a lane a cycle | 4 | 4.0 at both levels | bench |
 | Dropped updates | 0 | 0 | bench |
 | Update latency after the survivor exit | at most 6 cycles | 4 | `tests/lane_latency.sh` |
 | Withdrawn macro in any netlist | none | none | `make check-withdrawn` |
-| Reset at power-up | every register reset before use | the top's testbench from a random initial state passes at 8 of 8 seeds since commit 0791f91 (4 of 8 before); sign-off's gate simulation passes on V4 (14 of 14) and failed on V3 | `tests/top_power_up.sh`, S-top4, S-top3 |
-| Scan shift through every chain | every chain flushes | lane 8 of 8 on the final netlists of S3 and S5; top 36 of 36 on V4's placed and final netlists | `tests/scan_shift.sh` |
-| Flat timing across the hierarchy | met | 11 of 12 mode and corner checks pass on V4 (functional setup at SS -40.0 ps, open) and on V3 (functional hold at SS -4.0 ps); 8 on V1 | `tests/flat_timing.sh`, V4, V3 |
-| DRC, LVS of the lane | clean | clean, no marker beyond a stock block's | S3 to S7 |
-| DRC, LVS of the top | clean | V3: 0 router markers (D7, E5); routing rules and the traced wires pass; DRC reads 759 M4 widths (M4.W.3) in the partitions' macro vias, which S8's partition replaces, and LVS the n-well taps, a row of the command (the project's wells check passes on V4, 0 of 6,074 islands untapped). V4: 245 router markers after its ECO (open) | S-top3, E6 |
-| Clock slew and port-register skew | 60 ps at TT; 5% of the period | 234 of 7,243 register clock pins over 60 ps at TT on V4 (worst 92.1 ps; V3 435, 102.6 ps; V1 692, 225.7 ps); one port register 72.4 ps late in `clk` on V4, the scan-chain head that was 108 ps early on V3 now within its bound (open) | S-top4, S-top3 |
+| Reset at power-up | every register reset before use | the top's testbench from a random initial state passes at 8 of 8 seeds since commit 0791f91 (4 of 8 before); sign-off's gate simulation passes on V5 and V7 (14 of 14) and failed on V3 | `tests/top_power_up.sh`, S-top5, S-top6 |
+| Scan shift through every chain | every chain flushes | lane 8 of 8 on the final netlists of S3 and S5; top 36 of 36 on V7's placed and final netlists (72 of 72) | `tests/scan_shift.sh` |
+| Flat timing across the hierarchy | met | 12 of 12 mode and corner checks pass on V7 (setup +6.8 ps at SS, hold +9.5 ps in shift at FF); 11 of 12 on V4 and V3, 8 on V1 | `tests/flat_timing.sh`, V7 |
+| DRC, LVS of the lane | clean | clean, no marker beyond a stock block's, in the lane's own sampled DRC | S3 to S10 |
+| DRC, LVS of the top | clean | V7: 0 router markers (D9, E7); routing rules and the traced wires pass; DRC reads 759 M4.W.3 findings, all on the partition's macro vias, whose M4 shapes the power grid generator still draws 96 nm tall with the kit's VIA45 (open, needs the partition rebuilt); LVS the n-well taps, a row of the command (the project's wells check @@WELLS@@) | S-top6, S-top5 |
+| Clock slew and port-register skew | 60 ps at TT; 5% of the period | every clock item passes on V5 and @@S6CLOCKS@@ on V7 (V4: 234 of 7,243 register clock pins over 60 ps, one port register 72.4 ps late) | S-top5, S-top6 |
 | Lane size | about 26,000 cells | 47,148 synthesized; planned size corrected to 48,000 | L3 |
 | Top size | about 14,000 cells | 18,528 synthesized at RTL aabc611 (17,771 at T1) | R13 |
 | Outline | 3:1 | 803.58 x 267.86 um, 215,247 um2 | `make top-check-floorplan` |
@@ -94,36 +95,39 @@ rebank note (`doc/rebank.rst`) and the integration notes
 generated cases and both self-checking testbenches, whose coverage and
 mutants the sign-off command judges in CI; the lane's flow to GDS, its
 post-route repair stage, its views and its sign-off (open only on the
-command's own row, S7); the top's flow to GDS on RTL aabc611 with an ECO
-stage on the extracted layout (V3) and its full sign-off run (S-top3); the
-project's own checks that stand in for two sign-off items that cannot
-judge a partition at the top, static drop (`make top-check-drop`) and
-n-well taps (`make top-check-wells`); the top's floorplan check in CI.
+command's own row, S10); the top's flow to GDS with a three-round ECO stage
+on the extracted layout; on V7, the top's timing, slew and clock items in
+sign-off (S-top6), flat timing at every corner and mode, the scan shift
+through all 36 chains of the final netlist, the gate simulation, the
+routing rules and the traced wires; the project's own checks that stand in
+for two sign-off items that cannot judge a partition at the top, static
+drop (`make top-check-drop`) and n-well taps (`make top-check-wells`,
+PASS on V7); the top's floorplan check in CI.
 
 Open:
 
-- the lane's mutant bar (25 of 30 caught, bar 26), a row of the command's
-  own in `signoff/pending`, tried again in S6, S7 and S8 with the same result;
-- no layout of the present RTL (0791f91) has been signed off. V4 misses
-  setup by 40.0 ps on two paths from the core reset synchronizer, 5 pins
-  of the scan enable tree break the slew limit, 234 register clock pins
-  the 60 ps clock slew at TT, one port register is 72.4 ps late, and its
-  ECO left 245 router markers, so its layout checks were not run. The ECO
-  stage's hold margin is back at 5 ps (commit 73b256d); the sample inputs
-  still need about 20 ps of hold margin of their own (S-top3). The top is
-  to be rebuilt with S8's partition, which replaces the 96 nm macro vias
-  behind the M4.W.3 findings (not yet judged by a top-level DRC);
-- the partitions' clock: the column trunks over the partitions extract
-  with about half the estimated capacitance, so the tree stage balances
-  them against estimates that read up to 70 ps late. The ECO stage delays
-  the early columns; the west columns stay 29 to 70 ps late;
-- static drop at the top and n-well taps, rows of the command;
-- flat timing: 11 of 12 checks pass on V4; the abstract check, the drop
-  and wells checks and the hand-off views have not run on V3 or V4;
+- the lane's mutant bar, a row of the command's own in `signoff/pending`:
+  25 or 26 of 30 caught (bar 26), as its bounded proof decides survivor 31
+  or runs out of time (S9, S10 and a run of the group alone);
+- the top's DRC: 759 M4.W.3 findings on the partition's macro vias, whose
+  M4 shapes the power grid generator draws 96 nm tall even with the kit's
+  VIA45 (S8's partition, S-top5 and S-top6). The partition's macro grid
+  must draw them at an odd multiple of the minimum width, and both levels
+  be built again;
+- static drop at the top and n-well taps, rows of the command; the
+  project's drop check timed out in ngspice (600 s) on V7 with the machine
+  loaded, and passed on V4's final database (0.61% and 0.59%);
+- the partition's timing views against flat timing on V7: the worst of
+  each class agrees or is pessimistic, but single pins read 0.9 to 4.5 ps
+  better in the view than flat, and `u_lane7/rst_n` setup 42.7 ps better
+  at SS (9 of 10 items of `scripts/check_abstract_timing.sh` fail, listed);
+- V7's last stages were run by hand from the scripts of their commits,
+  with stage stamps written for databases that those scripts give, and its
+  first stages used the flow constraints before commit 43bf120; a full
+  `make signoff` from a clean checkout at one commit has not been
+  completed;
 - the model check of a 1+0.9D target whose rounding gives two symbol pairs
-  the same level (listed in `signoff/pending`);
-- a full `make signoff` run from a clean checkout, which has not been
-  completed.
+  the same level (listed in `signoff/pending`).
 
 ## Building and testing
 
