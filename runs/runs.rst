@@ -1025,6 +1025,36 @@ area over the core.
      - 0
      - 0 router markers
      - as R13
+   * - S-top6 (top)
+     - V7 (RTL 0791f91)
+     - ``mlse_monitor``
+     - full sign-off run on V7, signoff 1.6d, ten jobs, ``--record``; SIGNOFF FAIL on one register clock pin (187 ps at TT) and on two pending rows that nothing failed under; every timing and slew item passes
+     - +4.5 (SS)
+     - 0
+     - +3.2 (shift, SS)
+     - 0
+     - 759 M4.W.3 findings
+     - as R13
+   * - V8 (top)
+     - 26ca2a5
+     - ``mlse_monitor``
+     - third ECO round with the narrower clock move: 9 idle buffers removed, 2 registers clocked earlier, 70 hold buffers; 22 threshold swaps, final stage (sign-off constraints)
+     - +5.0
+     - 0
+     - +5.0
+     - 0
+     - 0 router markers
+     - as R13
+   * - S-top7 (top)
+     - V8 (RTL 0791f91)
+     - ``mlse_monitor``
+     - sign-off on V8, slack, clock and electrical groups only (twelve jobs)
+     - -1.9 (output, SS)
+     - -1.9
+     - -1.8 (shift, SS)
+     - 0
+     - not run
+     - as R13
 
 Synthesis cell counts against the requirements' estimates: the lane 47,148
 against 26,000 (commit 9550848), the top's own logic 17,771 against 14,000
@@ -1035,5 +1065,5 @@ macros), ``lane_place.rst`` (L1 and L2), ``lane_clock_tree.rst`` (C1 to C4), ``l
 ``lane_signoff.rst`` (S1), ``lane_second_pass.rst`` (L3 to S3), ``top_floorplan_place.rst`` (T1),
 ``top_clock_tree.rst`` (C1 to C5 of the top), ``top_route.rst`` (G1 to G4, T2 and T3),
 ``top_second_pass.rst`` (S4, T4 to G8, F1 to F3, N1), ``top_third_pass.rst`` (J1, P1 to P9, R1 of
-the top), ``top_fourth_pass.rst`` (S5, T6, C7 and R2 of the top, J2 to J5, K1 to K4, T7, C8 and R3 of the top), ``top_fifth_pass.rst`` (T8 to R7 of the top and what followed), ``top_sixth_pass.rst`` (D4, E1 to E3, V1, S-top1 and the flat timing and scan shift runs on V1), ``top_seventh_pass.rst`` (X1, C13, C14, R9, D5, V2 and P8), ``top_eighth_pass.rst`` (S6, S7, P9, C15 to C21, R10 to R15, D6), ``top_ninth_pass.rst`` (D7, E5, V3, S-top3, S8, R16 to V4 and S-top4), ``top_tenth_pass.rst`` (S9, S10, R17 to V7, S-top5 and S-top6). The lane's R3 slack is the flow's own, with ``scan_en``
+the top), ``top_fourth_pass.rst`` (S5, T6, C7 and R2 of the top, J2 to J5, K1 to K4, T7, C8 and R3 of the top), ``top_fifth_pass.rst`` (T8 to R7 of the top and what followed), ``top_sixth_pass.rst`` (D4, E1 to E3, V1, S-top1 and the flat timing and scan shift runs on V1), ``top_seventh_pass.rst`` (X1, C13, C14, R9, D5, V2 and P8), ``top_eighth_pass.rst`` (S6, S7, P9, C15 to C21, R10 to R15, D6), ``top_ninth_pass.rst`` (D7, E5, V3, S-top3, S8, R16 to V4 and S-top4), ``top_tenth_pass.rst`` (S9, S10, R17 to V8, S-top5 to S-top7). The lane's R3 slack is the flow's own, with ``scan_en``
 free and in-session extraction, and reads hold 35 ps worse than sign-off's.

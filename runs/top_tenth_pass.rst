@@ -194,3 +194,67 @@ to +5.0 ps with the sign-off constraints.
 
 Flat timing on V7 passes all 12 mode and corner checks
 (``runs/mlse_monitor/flat_timing_v7.txt``), so its pending row is removed.
+
+Sign-off of V7 (S-top6)
+-----------------------
+
+S-top6 is the full sign-off run of V7 (ten jobs, ``--record``, S8's
+partition and S10's report), SIGNOFF FAIL
+(``runs/mlse_monitor/signoff_s_top5_to_s_top7.txt``):
+
+- ``slack`` and ``electrical``: every item passes. Setup is +4.5 ps at SS,
+  hold +3.2 ps in shift at SS and +5.2 ps at FF, and no pin breaks the
+  slew limit. Both fail only on their pending rows, which nothing failed
+  under and which are removed.
+- ``clocks``: one register clock pin of 7,243 over 60 ps at TT, the core
+  reset synchronizer's output stage at 187.05 ps. The third round had moved
+  its clock onto a 150 um clock net whose other load stood 3.6 um away,
+  and the register got the net's far end. Commit 26ca2a5 allows a move
+  only onto a net whose driver stands within 40 um. Port-register skew
+  passes.
+- ``drc``: the same 759 M4.W.3 findings. They lie in the partition's GDS,
+  on cells ``VIA_VIA45_1_3_58_58``: the power grid generator arrays the
+  kit's VIA45 (whose own M4 shape is 24 nm tall) but draws the array's M4
+  shape over the whole overlap with the macro's 96 nm rail, 0.216 by
+  0.096 um. Commit 5dbd734 therefore did not change the M4 shapes. The
+  partition's macro grid has to draw them at an odd multiple of the
+  minimum width, and both levels be built again.
+- ``lvs``: the n-well row of the command; the project's wells check passes
+  on V7 (0 of 6,074 islands untapped).
+- ``ir``: the command's model, 2.61% and 2.52%. The project's drop check
+  on V7's final database failed: ngspice passed its 600 s limit on both
+  nets with the machine running sign-off at ten jobs. On V4's final
+  database, with a lighter load, it passed at 0.61% and 0.59% in 65
+  minutes.
+- ``levels``: S10 is OPEN on the partition's mutant row.
+- ``record``: the run wrote the top's 16 figures to ``runs/signoff.csv``.
+
+On V7 the scan shift simulation flushes all 36 chains on the placed and
+the final netlist (72 of 72, ``runs/mlse_monitor/scan_shift_v7.txt``). The
+abstract check (``scripts/check_abstract_timing.sh``) passes 1 of 10
+classes: the views read the worst of each class as flat timing does or
+more pessimistic, but single pins up to 0.9 to 4.5 ps better than flat,
+and ``u_lane7/rst_n`` setup 42.7 ps better at SS and 26.9 ps at FF. Its
+rows in ``signoff/pending`` carry V7's figures.
+
+Third round with the narrower clock move (V8, S-top7)
+-----------------------------------------------------
+
+The third round was run once more on E7's second-round result with the
+scripts of commit 26ca2a5 (V8). It removed the same 9 buffers, clocked the
+two capture enables earlier and left the reset synchronizer in place, put
+in 70 hold buffers and routed 159 nets again with no marker. The vt stage
+read setup -28.4 ps on the reset path into the result store and 22 swaps
+took it to +5.0 ps (hold +5.0 ps). S-top7 ran the slack, clock and
+electrical groups on V8 (``--only``, twelve jobs): electrical passes; slack
+misses by 1.9 ps on the output ``scan_out[12]`` from ``u_lane2/scan_out[0]``
+at SS and by 1.8 ps in shift hold at SS on ``s_axi_wstrb[3]``, both of which
+passed on V7; every clock item passes, so the narrower move closes the clock slew that V7 missed. V7 stays the layout of record.
+
+Not run
+-------
+
+A full ``make signoff`` from a clean checkout was not run in this pass:
+V7's stages were run across several commits, some by hand, with stage
+stamps written for databases that the committed scripts give. The hand-off
+views and the abstract check were run on V7 only as listed above.

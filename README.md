@@ -22,8 +22,8 @@ in some runs and not in others (26 or 25 of 30, bar 26). S10 reads setup
 partition (R17 to V7, `runs/top_tenth_pass.rst`). Its latest layout, V7
 (scripts of commit b7260e2 for its last stages), meets setup and hold in
 flat timing across the hierarchy at every corner and mode (12 of 12), and
-S-top6 is its full sign-off run: @@S6VERDICT@@. The
-checks that hold the top are @@S6OPEN@@.
+S-top6 is its full sign-off run: SIGNOFF FAIL. Its timing and slew items all pass (setup +4.5 ps at SS, hold +3.2 ps), and it failed on the pending rows of those items, which nothing failed under any more and which are removed since, and on one register clock pin: the core reset synchronizer's output stage read 187 ps of clock slew at TT, because the third ECO round had moved its clock to the far end of a 150 um clock net (commit 26ca2a5 narrows that move). The
+checks that hold the top are that clock pin, the partition's macro-via DRC (759 M4.W.3 findings), and the command's own rows for static drop, n-well taps and the levels check, which follows the partition's mutant row. V8, the same round run again with the narrower move, leaves the synchronizer in place; in its partial sign-off S-top7, electrical passes, two slack items miss by 1.9 and 1.8 ps that passed on V7, and every clock item passes.
 
 ## Targets and results
 
@@ -47,8 +47,8 @@ CI.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | lane +83.7 ps after routing (S7 to S10); top of RTL 0791f91 @@S6SETUP@@ in sign-off, +6.8 ps flat (V7); V5 had missed by 42.6 ps on a scheduler's capture stop into `u_lane6` (S-top5) | S10, S-top6, flat V7, S-top5 |
-| Hold at every corner | met | lane +7.4 ps (worst of all corners); top @@S6HOLD@@ in sign-off, met at every corner and mode flat (worst +9.5 ps, shift FF; V7) | S10, S-top6, flat V7 |
+| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | lane +83.7 ps after routing (S7 to S10); top of RTL 0791f91 +4.5 ps at SS, every corner and mode met (S-top6) in sign-off, +6.8 ps flat (V7); V5 had missed by 42.6 ps on a scheduler's capture stop into `u_lane6` (S-top5) | S10, S-top6, flat V7, S-top5 |
+| Hold at every corner | met | lane +7.4 ps (worst of all corners); top +3.2 ps (shift at SS; functional +5.2 ps at FF), every corner and mode met (S-top6) in sign-off, met at every corner and mode flat (worst +9.5 ps, shift FF; V7) | S10, S-top6, flat V7 |
 | Uncertainty | 35 ps setup, 8 ps hold | in every SDC; sign-off's sdc check passes | S-top3, CI |
 | Lane port delays | 440 ps | in the top's SDC; sign-off's constrained check passes | S-top3 |
 | AXI and `irq` delays | 1.25 ns against the AXI clock | in the top's SDC; sign-off's constrained check passes | S-top3 |
@@ -58,7 +58,7 @@ CI.
 | Channels between partitions | at most 10 um | 9.99 um between rows, 9.98 um between columns | `make top-check-floorplan` |
 | Keep-out | about 5% of the outline | 103.73 um square, 5.00% | `make top-check-floorplan` |
 | Static drop, partition | 1% (its share of 3%) | 0.97% with the VIA45 arrays at the macros (S9, S10; 0.82% in S3 to S7) | S10 |
-| Static drop, top | 2% (its share of 3%) | sign-off reads @@S6IR@@ with each partition joined at one node (open, a row of the command in `signoff/pending`); the project's own check with each partition's 80.6 mW drawn at its feed crossings reads @@DROPV7@@ on V7's final database and 0.61% and 0.59% on V4's | S-top6; `make top-check-drop` on V7 and V4 |
+| Static drop, top | 2% (its share of 3%) | sign-off reads 2.61% on VDD and 2.52% on VSS with each partition joined at one node (open, a row of the command in `signoff/pending`); the project's own check with each partition's 80.6 mW drawn at its feed crossings reads 0.61% and 0.59% on V4's final database, and failed on V7's, where ngspice passed its 600 s limit with the machine loaded | S-top6; `make top-check-drop` on V7 and V4 |
 | Updates a lane a cycle | 4 | 4.0 at both levels | bench |
 | Dropped updates | 0 | 0 | bench |
 | Update latency after the survivor exit | at most 6 cycles | 4 | `tests/lane_latency.sh` |
@@ -67,8 +67,8 @@ CI.
 | Scan shift through every chain | every chain flushes | lane 8 of 8 on the final netlists of S3 and S5; top 36 of 36 on V7's placed and final netlists (72 of 72) | `tests/scan_shift.sh` |
 | Flat timing across the hierarchy | met | 12 of 12 mode and corner checks pass on V7 (setup +6.8 ps at SS, hold +9.5 ps in shift at FF); 11 of 12 on V4 and V3, 8 on V1 | `tests/flat_timing.sh`, V7 |
 | DRC, LVS of the lane | clean | clean, no marker beyond a stock block's, in the lane's own sampled DRC | S3 to S10 |
-| DRC, LVS of the top | clean | V7: 0 router markers (D9, E7); routing rules and the traced wires pass; DRC reads 759 M4.W.3 findings, all on the partition's macro vias, whose M4 shapes the power grid generator still draws 96 nm tall with the kit's VIA45 (open, needs the partition rebuilt); LVS the n-well taps, a row of the command (the project's wells check @@WELLS@@) | S-top6, S-top5 |
-| Clock slew and port-register skew | 60 ps at TT; 5% of the period | every clock item passes on V5 and @@S6CLOCKS@@ on V7 (V4: 234 of 7,243 register clock pins over 60 ps, one port register 72.4 ps late) | S-top5, S-top6 |
+| DRC, LVS of the top | clean | V7: 0 router markers (D9, E7); routing rules and the traced wires pass; DRC reads 759 M4.W.3 findings, all on the partition's macro vias, whose M4 shapes the power grid generator still draws 96 nm tall with the kit's VIA45 (open, needs the partition rebuilt); LVS the n-well taps, a row of the command (the project's wells check passes on V7: 0 of 6,074 islands untapped) | S-top6, S-top5 |
+| Clock slew and port-register skew | 60 ps at TT; 5% of the period | every clock item passes on V5 and all but one register clock pin (the reset synchronizer's output stage, 187 ps at TT, above); port-register skew passes on V7 (V4: 234 of 7,243 register clock pins over 60 ps, one port register 72.4 ps late) | S-top5, S-top6 |
 | Lane size | about 26,000 cells | 47,148 synthesized; planned size corrected to 48,000 | L3 |
 | Top size | about 14,000 cells | 18,528 synthesized at RTL aabc611 (17,771 at T1) | R13 |
 | Outline | 3:1 | 803.58 x 267.86 um, 215,247 um2 | `make top-check-floorplan` |
