@@ -14,16 +14,33 @@ macros.
 ![Routed top (V7): eight partitions, the band around the keep-out](runs/mlse_monitor/final_layout_v7_small.png)
 
 The design is **not signed off**. The lane partition is routed, streamed to
-GDS and has its hand-off views; its full sign-off run S10 (commit c0d7868,
+GDS and has its hand-off views. Its full sign-off run S10 (commit c0d7868,
 S8's layout) passes every check but the mutant bar, a row of the command's
 own in `signoff/pending`: the command's bounded proof decides survivor 31
 in some runs and not in others (26 or 25 of 30, bar 26). S10 reads setup
-+83.7 ps and hold +7.4 ps. The top was built again in this pass with S8's
-partition (R17 to V7, `runs/top_tenth_pass.rst`). Its latest layout, V7
-(scripts of commit b7260e2 for its last stages), meets setup and hold in
-flat timing across the hierarchy at every corner and mode (12 of 12), and
-S-top6 is its full sign-off run: SIGNOFF FAIL. Its timing and slew items all pass (setup +4.5 ps at SS, hold +3.2 ps), and it failed on the pending rows of those items, which nothing failed under any more and which are removed since, and on one register clock pin: the core reset synchronizer's output stage read 187 ps of clock slew at TT, because the third ECO round had moved its clock to the far end of a 150 um clock net (commit 26ca2a5 narrows that move). The
-checks that hold the top are that clock pin, the partition's macro-via DRC (759 M4.W.3 findings), and the command's own rows for static drop, n-well taps and the levels check, which follows the partition's mutant row. V8, the same round run again with the narrower move, leaves the synchronizer in place; in its partial sign-off S-top7, electrical passes, two slack items miss by 1.9 and 1.8 ps that passed on V7, and every clock item passes.
++83.7 ps and hold +7.4 ps.
+
+The top was built again in this pass with S8's partition (R17 to V8,
+`runs/top_tenth_pass.rst`). V7 is its layout of record (scripts of commit
+b7260e2 for its last stages). It meets setup and hold in flat timing
+across the hierarchy at every corner and mode (12 of 12). Its full
+sign-off run S-top6 ends SIGNOFF FAIL:
+
+- every timing and slew item passes (setup +4.5 ps at SS, hold +3.2 ps);
+- it failed on the pending rows of those items, which nothing failed
+  under any more and which are now removed;
+- one register clock pin failed: the core reset synchronizer's output
+  stage read 187 ps of clock slew at TT. The third ECO round had moved its
+  clock to the far end of a 150 um clock net, and commit 26ca2a5 narrows
+  that move.
+
+What holds the top is that clock pin, the partition's macro-via DRC (759
+M4.W.3 findings), and the command's own rows for static drop, n-well taps
+and the levels check, which follows the partition's mutant row. V8 is the
+same round run again with the narrower move, and it leaves the
+synchronizer in place. In its partial sign-off S-top7, every clock item
+and the electrical group pass, and two slack items that passed on V7 miss
+by 1.9 and 1.8 ps.
 
 ## Targets and results
 
@@ -39,7 +56,9 @@ with those of commit b7260e2; the flow constraints had no setup
 uncertainty at the partitions' pins until commit 43bf120, which the third
 round used. S-top6 is V7's full sign-off run (signoff 1.6d, ten jobs, the
 partition of S8 and its report S10), and S-top5 that of V5, the layout
-before E7's third round. V3 is the final layout of RTL aabc611 and S-top3
+before E7's third round. V8 is that round run again with the scripts of
+commit 26ca2a5, and S-top7 its sign-off run of the slack, clock and
+electrical groups. V3 is the final layout of RTL aabc611 and S-top3
 its sign-off run, V4 the first of RTL 0791f91, V1 and S-top1 those of the
 earlier RTL (commit a5e12b2), T1 the top's first placement (commit
 68258b4), and "bench" the sign-off command's bench check of both levels in
@@ -68,9 +87,9 @@ CI.
 | Flat timing across the hierarchy | met | 12 of 12 mode and corner checks pass on V7 (setup +6.8 ps at SS, hold +9.5 ps in shift at FF); 11 of 12 on V4 and V3, 8 on V1 | `tests/flat_timing.sh`, V7 |
 | DRC, LVS of the lane | clean | clean, no marker beyond a stock block's, in the lane's own sampled DRC | S3 to S10 |
 | DRC, LVS of the top | clean | V7: 0 router markers (D9, E7); routing rules and the traced wires pass; DRC reads 759 M4.W.3 findings, all on the partition's macro vias, whose M4 shapes the power grid generator still draws 96 nm tall with the kit's VIA45 (open, needs the partition rebuilt); LVS the n-well taps, a row of the command (the project's wells check passes on V7: 0 of 6,074 islands untapped) | S-top6, S-top5 |
-| Clock slew and port-register skew | 60 ps at TT; 5% of the period | every clock item passes on V5 and all but one register clock pin (the reset synchronizer's output stage, 187 ps at TT, above); port-register skew passes on V7 (V4: 234 of 7,243 register clock pins over 60 ps, one port register 72.4 ps late) | S-top5, S-top6 |
+| Clock slew and port-register skew | 60 ps at TT; 5% of the period | every clock item passes on V5 and on V8; on V7 all but one register clock pin (the reset synchronizer's output stage, 187 ps at TT, above), with port-register skew passing (V4: 234 of 7,243 register clock pins over 60 ps, one port register 72.4 ps late) | S-top5, S-top6, S-top7 |
 | Lane size | about 26,000 cells | 47,148 synthesized; planned size corrected to 48,000 | L3 |
-| Top size | about 14,000 cells | 18,528 synthesized at RTL aabc611 (17,771 at T1) | R13 |
+| Top size | about 14,000 cells | 18,576 synthesized at RTL 0791f91 (R17; 18,528 at aabc611, 17,771 at T1) | R17 |
 | Outline | 3:1 | 803.58 x 267.86 um, 215,247 um2 | `make top-check-floorplan` |
 
 Macro timing and power rest on the macro's typical-only abstract view, so
