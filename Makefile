@@ -4,6 +4,13 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 8
 STAGE := flow/common/stage.sh
+# Each level's layout stages run at one fixed thread count, since placement
+# and routing repeat exactly only at the count they ran at: the partition at
+# four threads and the top at eight. THREADS serves the checks and sign-off.
+LANE_THREADS := 4
+TOP_THREADS := 8
+LANE_STAGE := THREADS=$(LANE_THREADS) $(STAGE)
+TOP_STAGE := THREADS=$(TOP_THREADS) $(STAGE)
 PLATFORM_DIR := $(BUILD)/platform/asap7
 SETUP_HASH := $(BUILD)/platform/setup.hash
 
@@ -28,7 +35,7 @@ LANE_ENV = DESIGN=mlse_lane RESULT_DIR=$(LANE_DIR) REPORT_DIR=$(LANE_DIR)/report
 .PHONY: lane-synth
 lane-synth: setup
 	@mkdir -p $(LANE_DIR)/reports
-	@$(STAGE) 1_synth $(LANE_DIR) $(SETUP_HASH) flow/mlse_lane/synth.tcl flow/common/abc_delay.script \
+	@$(LANE_STAGE) 1_synth $(LANE_DIR) $(SETUP_HASH) flow/mlse_lane/synth.tcl flow/common/abc_delay.script \
 	  $(LANE_JSON) $(LANE_RTL) \
 	  -- env $(LANE_ENV) RTL_FILES="$(LANE_RTL)" yosys -c flow/mlse_lane/synth.tcl
 	@scripts/check_cells.py $(LANE_DIR)/1_synth.v | tee $(LANE_DIR)/reports/synth_cells.txt
@@ -37,7 +44,7 @@ LANE_FLOORPLAN_ENV = CORE_UTILIZATION=0.5 CORE_ASPECT=1.2 NUM_ENGINES=4 MACRO_CH
 
 .PHONY: lane-floorplan
 lane-floorplan: lane-synth
-	@$(STAGE) 2_1_floorplan $(LANE_DIR) $(LANE_DIR)/1_synth.hash flow/mlse_lane/floorplan.tcl \
+	@$(LANE_STAGE) 2_1_floorplan $(LANE_DIR) $(LANE_DIR)/1_synth.hash flow/mlse_lane/floorplan.tcl \
 	  flow/common/liberty.tcl flow/common/scan_swap.tcl "$(LANE_FLOORPLAN_ENV)" \
 	  -- env $(LANE_ENV) $(LANE_FLOORPLAN_ENV) openroad -no_init -exit flow/mlse_lane/floorplan.tcl
 
@@ -45,7 +52,7 @@ LANE_PDN_ENV = STRAP_PITCH=4.032 STRAP_WIDTH=0.216
 
 .PHONY: lane-pdn
 lane-pdn: lane-floorplan
-	@$(STAGE) 2_2_pdn $(LANE_DIR) $(LANE_DIR)/2_1_floorplan.hash flow/mlse_lane/pdn.tcl "$(LANE_PDN_ENV)" \
+	@$(LANE_STAGE) 2_2_pdn $(LANE_DIR) $(LANE_DIR)/2_1_floorplan.hash flow/mlse_lane/pdn.tcl "$(LANE_PDN_ENV)" \
 	  -- env $(LANE_ENV) $(LANE_PDN_ENV) openroad -no_init -exit flow/mlse_lane/pdn.tcl
 
 # The block budget is the specification's 34 mW, of which 24 mW are in the macros.
@@ -56,7 +63,7 @@ LANE_DROP_ENV = SUPPLY_V=0.7 MACRO_MW=3.0 BLOCK_MW=34 DROP_LIMIT_PCT=1.0 $(LANE_
 
 .PHONY: lane-drop
 lane-drop: lane-pdn
-	@$(STAGE) 2_3_drop $(LANE_DIR) $(LANE_DIR)/2_2_pdn.hash flow/mlse_lane/drop.tcl flow/common/liberty.tcl \
+	@$(LANE_STAGE) 2_3_drop $(LANE_DIR) $(LANE_DIR)/2_2_pdn.hash flow/mlse_lane/drop.tcl flow/common/liberty.tcl \
 	  "$(LANE_DROP_ENV)" \
 	  -- env $(LANE_ENV) $(LANE_DROP_ENV) openroad -no_init -exit flow/mlse_lane/drop.tcl
 	@cat $(LANE_DIR)/reports/drop_floorplan.txt
@@ -65,7 +72,7 @@ LANE_PLACE_ENV = SDC_FILE=constraints/mlse_lane/flow.sdc PLACE_DENSITY=0.62 SCAN
 
 .PHONY: lane-place
 lane-place: lane-drop
-	@$(STAGE) 3_place $(LANE_DIR) $(LANE_DIR)/2_2_pdn.hash flow/mlse_lane/place.tcl \
+	@$(LANE_STAGE) 3_place $(LANE_DIR) $(LANE_DIR)/2_2_pdn.hash flow/mlse_lane/place.tcl \
 	  flow/common/scan_stitch.tcl flow/common/liberty.tcl flow/common/read_constraints.tcl \
 	  flow/common/placed_checks.tcl constraints/mlse_lane/flow.sdc \
 	  constraints/mlse_lane/func.sdc "$(LANE_PLACE_ENV)" \
@@ -74,7 +81,7 @@ lane-place: lane-drop
 
 .PHONY: lane-images
 lane-images: lane-place
-	@$(STAGE) 3_images $(LANE_DIR) $(LANE_DIR)/3_place.hash flow/mlse_lane/images.tcl \
+	@$(LANE_STAGE) 3_images $(LANE_DIR) $(LANE_DIR)/3_place.hash flow/mlse_lane/images.tcl \
 	  -- env $(LANE_ENV) IMAGE_STAGE=place IMAGE_DB=3_place QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init flow/mlse_lane/images.tcl
 
@@ -82,7 +89,7 @@ LANE_CTS_ENV = SDC_FILE=constraints/mlse_lane/flow.sdc CORNERS="slow fast"
 
 .PHONY: lane-cts
 lane-cts: lane-place
-	@$(STAGE) 4_cts $(LANE_DIR) $(LANE_DIR)/3_place.hash flow/mlse_lane/cts.tcl flow/common/corners.tcl \
+	@$(LANE_STAGE) 4_cts $(LANE_DIR) $(LANE_DIR)/3_place.hash flow/mlse_lane/cts.tcl flow/common/corners.tcl \
 	  flow/common/read_constraints.tcl constraints/mlse_lane/flow.sdc constraints/mlse_lane/func.sdc \
 	  '$(LANE_CTS_ENV)' \
 	  -- env $(LANE_ENV) $(LANE_CTS_ENV) openroad -no_init -exit flow/mlse_lane/cts.tcl
@@ -92,10 +99,10 @@ LANE_ROUTE_ENV = SDC_FILE=constraints/mlse_lane/flow.sdc CORNERS="slow fast" LAY
 
 .PHONY: lane-route
 lane-route: lane-cts
-	@$(STAGE) 5_1_grt $(LANE_DIR) $(LANE_DIR)/4_cts.hash flow/mlse_lane/route.tcl \
+	@$(LANE_STAGE) 5_1_grt $(LANE_DIR) $(LANE_DIR)/4_cts.hash flow/mlse_lane/route.tcl \
 	  '$(LANE_ROUTE_ENV)' \
 	  -- env $(LANE_ENV) $(LANE_ROUTE_ENV) openroad -no_init -exit flow/mlse_lane/route.tcl
-	@$(STAGE) 5_2_route $(LANE_DIR) $(LANE_DIR)/5_1_grt.hash flow/mlse_lane/detail_route.tcl \
+	@$(LANE_STAGE) 5_2_route $(LANE_DIR) $(LANE_DIR)/5_1_grt.hash flow/mlse_lane/detail_route.tcl \
 	  -- env $(LANE_ENV) openroad -no_init -exit flow/mlse_lane/detail_route.tcl
 
 # Setup and hold are repaired once more on the extracted layout, with margin
@@ -104,7 +111,7 @@ LANE_ECO_ENV = SDC_FILE=constraints/mlse_lane/flow.sdc CORNERS="slow fast" HOLD_
 
 .PHONY: lane-eco
 lane-eco: lane-route
-	@$(STAGE) 5_3_eco $(LANE_DIR) $(LANE_DIR)/5_2_route.hash flow/mlse_lane/eco.tcl \
+	@$(LANE_STAGE) 5_3_eco $(LANE_DIR) $(LANE_DIR)/5_2_route.hash flow/mlse_lane/eco.tcl \
 	  flow/common/corners.tcl flow/common/read_constraints.tcl constraints/mlse_lane/flow.sdc \
 	  constraints/mlse_lane/func.sdc '$(LANE_ECO_ENV)' \
 	  -- env $(LANE_ENV) $(LANE_ECO_ENV) openroad -no_init -exit flow/mlse_lane/eco.tcl
@@ -118,10 +125,10 @@ LANE_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
 # The histogram macro has no layout in the kit, so it stays an empty cell.
 .PHONY: lane-final
 lane-final: lane-eco
-	@$(STAGE) 6_final $(LANE_DIR) $(LANE_DIR)/5_3_eco.hash flow/mlse_lane/final.tcl \
+	@$(LANE_STAGE) 6_final $(LANE_DIR) $(LANE_DIR)/5_3_eco.hash flow/mlse_lane/final.tcl \
 	  '$(LANE_FINAL_ENV)' \
 	  -- env $(LANE_ENV) $(LANE_FINAL_ENV) openroad -no_init -exit flow/mlse_lane/final.tcl
-	@$(STAGE) 6_gds $(LANE_DIR) $(LANE_DIR)/6_final.hash \
+	@$(LANE_STAGE) 6_gds $(LANE_DIR) $(LANE_DIR)/6_final.hash \
 	  -- bash -c 'python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 	    --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(LANE_DIR)/klayout.lyt \
 	    --lef-files $(LANE_LEFS) --reference-dir $(LANE_DIR) \
@@ -129,7 +136,7 @@ lane-final: lane-eco
 	    -rd in_def=$(LANE_DIR)/6_final.def -rd in_files="$(LANE_GDS)" -rd seal_file= \
 	    -rd out_file=$(LANE_DIR)/6_final.gds -rd tech_file=$(LANE_DIR)/klayout.lyt -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py'
-	@$(STAGE) 6_images $(LANE_DIR) $(LANE_DIR)/6_final.hash flow/mlse_lane/images.tcl \
+	@$(LANE_STAGE) 6_images $(LANE_DIR) $(LANE_DIR)/6_final.hash flow/mlse_lane/images.tcl \
 	  -- env $(LANE_ENV) IMAGE_STAGE=final IMAGE_DB=6_final QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init flow/mlse_lane/images.tcl
 
@@ -138,7 +145,7 @@ lane-final: lane-eco
 lane-views: lane-final
 	@for process in SS TT FF; do \
 	  corner=$$(case $$process in SS) echo slow;; TT) echo typical;; FF) echo fast;; esac); \
-	  $(STAGE) 7_views_$$process $(LANE_DIR) $(LANE_DIR)/6_final.hash flow/mlse_lane/views.tcl \
+	  $(LANE_STAGE) 7_views_$$process $(LANE_DIR) $(LANE_DIR)/6_final.hash flow/mlse_lane/views.tcl \
 	    flow/common/corners.tcl constraints/mlse_lane/func.sdc \
 	    -- env $(LANE_ENV) CORNERS=$$corner VIEW_PROCESS=$$process \
 	    openroad -no_init -exit flow/mlse_lane/views.tcl || exit 1; \

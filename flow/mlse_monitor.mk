@@ -26,12 +26,12 @@ top-lane_views: setup
 	@mkdir -p $(TOP_VIEWS)
 ifeq ($(LANE_VIEWS_ROUTED),yes)
 	@rm -f $(TOP_VIEWS)/lane_views_SS.hash $(TOP_VIEWS)/lane_views_TT.hash $(TOP_VIEWS)/lane_views_FF.hash
-	@$(STAGE) lane_views_routed $(TOP_VIEWS) $(LANE_VIEW_FILES) \
+	@$(TOP_STAGE) lane_views_routed $(TOP_VIEWS) $(LANE_VIEW_FILES) \
 	  -- bash -c 'cp $(filter %.lef %.lib,$(LANE_VIEW_FILES)) $(TOP_VIEWS)/ && cp $(LANE_VIEWS_DIR)/6_final.gds $(TOP_VIEWS)/mlse_lane.gds'
 else
 	@rm -f $(TOP_VIEWS)/lane_views_routed.hash $(TOP_VIEWS)/mlse_lane.gds
 	@for corner in SS FF TT; do \
-	  $(STAGE) lane_views_$$corner $(TOP_VIEWS) $(SETUP_HASH) flow/mlse_monitor/lane_views.tcl \
+	  $(TOP_STAGE) lane_views_$$corner $(TOP_VIEWS) $(SETUP_HASH) flow/mlse_monitor/lane_views.tcl \
 	    $(TOP_LANE_ODB) $(TOP_LANE_SDC) \
 	    -- env PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DIR=$(TOP_VIEWS) CORNER=$$corner \
 	    LANE_ODB=$(TOP_LANE_ODB) LANE_SDC=$(TOP_LANE_SDC) $(OPENROAD) flow/mlse_monitor/lane_views.tcl; \
@@ -41,7 +41,7 @@ endif
 .PHONY: top-synth
 top-synth: top-lane_views
 	@mkdir -p $(TOP_DIR)/reports
-	@$(STAGE) 1_synth $(TOP_DIR) $(SETUP_HASH) flow/mlse_monitor/synth.tcl flow/common/abc_delay.script \
+	@$(TOP_STAGE) 1_synth $(TOP_DIR) $(SETUP_HASH) flow/mlse_monitor/synth.tcl flow/common/abc_delay.script \
 	  $(TOP_JSON) $(TOP_OWN_RTL) $(TOP_VIEWS)/mlse_lane_SS.lib \
 	  -- env $(TOP_ENV) FLOW_DIR=$(FLOW_DIR) CLOCK_PERIOD_PS=1250 RTL_FILES="$(TOP_OWN_RTL)" \
 	  yosys -c flow/mlse_monitor/synth.tcl
@@ -49,15 +49,15 @@ top-synth: top-lane_views
 
 .PHONY: top-floorplan
 top-floorplan: top-synth
-	@$(STAGE) 2_1_floorplan $(TOP_DIR) $(SETUP_HASH) flow/mlse_monitor/floorplan.tcl flow/mlse_monitor/strip.tcl \
+	@$(TOP_STAGE) 2_1_floorplan $(TOP_DIR) $(SETUP_HASH) flow/mlse_monitor/floorplan.tcl flow/mlse_monitor/strip.tcl \
 	  $(TOP_DIR)/1_synth.v $(TOP_VIEWS)/mlse_lane.lef \
 	  -- env $(TOP_ENV) $(OPENROAD) flow/mlse_monitor/floorplan.tcl
-	@$(STAGE) 2_2_pdn $(TOP_DIR) flow/mlse_monitor/pdn.tcl $(TOP_DIR)/2_1_floorplan.odb \
+	@$(TOP_STAGE) 2_2_pdn $(TOP_DIR) flow/mlse_monitor/pdn.tcl $(TOP_DIR)/2_1_floorplan.odb \
 	  -- env $(TOP_ENV) $(OPENROAD) flow/mlse_monitor/pdn.tcl
 
 .PHONY: top-drop
 top-drop: top-floorplan
-	@$(STAGE) 2_3_drop $(TOP_DIR) flow/mlse_monitor/drop.tcl flow/mlse_monitor/drop_model.tcl $(TOP_DIR)/2_2_pdn.odb $(TOP_CONFIG) \
+	@$(TOP_STAGE) 2_3_drop $(TOP_DIR) flow/mlse_monitor/drop.tcl flow/mlse_monitor/drop_model.tcl $(TOP_DIR)/2_2_pdn.odb $(TOP_CONFIG) \
 	  -- env $(TOP_ENV) SIGNOFF_CONFIG=$(TOP_CONFIG) $(OPENROAD) flow/mlse_monitor/drop.tcl
 	@cat $(TOP_DIR)/reports/drop.rpt
 
@@ -70,12 +70,12 @@ TOP_PLACE_ENV = SDC_FILE=constraints/mlse_monitor/flow.sdc PLACE_DENSITY=0.2
 
 .PHONY: top-place
 top-place: top-drop
-	@$(STAGE) 3_place $(TOP_DIR) flow/mlse_monitor/place.tcl flow/mlse_monitor/wire_rc.tcl flow/mlse_monitor/scan_chains.tcl flow/mlse_monitor/fanout_tree.tcl \
+	@$(TOP_STAGE) 3_place $(TOP_DIR) flow/mlse_monitor/place.tcl flow/mlse_monitor/wire_rc.tcl flow/mlse_monitor/scan_chains.tcl flow/mlse_monitor/fanout_tree.tcl \
 	  flow/mlse_monitor/keepout.tcl flow/mlse_monitor/strip.tcl flow/mlse_monitor/interface.tcl $(TOP_DIR)/2_2_pdn.odb "$(TOP_PLACE_ENV)" \
 	  $(TOP_VIEWS)/mlse_lane_SS.lib constraints/mlse_monitor/func.sdc constraints/mlse_monitor/flow.sdc \
 	  -- env $(TOP_ENV) $(TOP_PLACE_ENV) $(OPENROAD) flow/mlse_monitor/place.tcl
 	@for mode in func shift; do \
-	  $(STAGE) 3_timing_$$mode $(TOP_DIR) flow/mlse_monitor/place_timing.tcl flow/mlse_monitor/wire_rc.tcl $(TOP_DIR)/3_place.hash \
+	  $(TOP_STAGE) 3_timing_$$mode $(TOP_DIR) flow/mlse_monitor/place_timing.tcl flow/mlse_monitor/wire_rc.tcl $(TOP_DIR)/3_place.hash \
 	    constraints/mlse_monitor/$$mode.sdc \
 	    -- env $(TOP_ENV) MODE=$$mode $(OPENROAD) flow/mlse_monitor/place_timing.tcl || exit 1; \
 	done
@@ -90,27 +90,27 @@ TOP_SDCS = constraints/mlse_monitor/func.sdc constraints/mlse_monitor/flow.sdc c
 
 .PHONY: top-cts
 top-cts: top-place
-	@$(STAGE) 4_cts $(TOP_DIR) flow/mlse_monitor/cts.tcl flow/mlse_monitor/fanout_tree.tcl flow/mlse_monitor/clock_balance.tcl flow/mlse_monitor/wire_rc.tcl flow/mlse_monitor/corners.tcl flow/mlse_monitor/keepout.tcl flow/mlse_monitor/strip.tcl \
+	@$(TOP_STAGE) 4_cts $(TOP_DIR) flow/mlse_monitor/cts.tcl flow/mlse_monitor/fanout_tree.tcl flow/mlse_monitor/clock_balance.tcl flow/mlse_monitor/wire_rc.tcl flow/mlse_monitor/corners.tcl flow/mlse_monitor/keepout.tcl flow/mlse_monitor/strip.tcl \
 	  $(TOP_DIR)/3_place.odb \
 	  $(TOP_CORNER_VIEWS) $(TOP_SDCS) \
 	  -- env $(TOP_BACK_ENV) $(OPENROAD) flow/mlse_monitor/cts.tcl
 	@for mode in func shift; do \
-	  $(STAGE) 4_timing_$$mode $(TOP_DIR) flow/mlse_monitor/stage_timing.tcl flow/mlse_monitor/wire_rc.tcl $(TOP_DIR)/4_cts.hash \
+	  $(TOP_STAGE) 4_timing_$$mode $(TOP_DIR) flow/mlse_monitor/stage_timing.tcl flow/mlse_monitor/wire_rc.tcl $(TOP_DIR)/4_cts.hash \
 	    -- env $(TOP_BACK_ENV) TIMING_STAGE=4_cts MODE=$$mode $(OPENROAD) flow/mlse_monitor/stage_timing.tcl || exit 1; \
 	done
 
 .PHONY: top-route
 top-route: top-cts
-	@$(STAGE) 5_1_grt $(TOP_DIR) flow/mlse_monitor/route.tcl flow/mlse_monitor/wire_rc.tcl flow/mlse_monitor/keepout.tcl flow/mlse_monitor/strip.tcl $(TOP_DIR)/4_cts.odb \
+	@$(TOP_STAGE) 5_1_grt $(TOP_DIR) flow/mlse_monitor/route.tcl flow/mlse_monitor/wire_rc.tcl flow/mlse_monitor/keepout.tcl flow/mlse_monitor/strip.tcl $(TOP_DIR)/4_cts.odb \
 	  $(TOP_CORNER_VIEWS) \
 	  -- env $(TOP_BACK_ENV) $(OPENROAD) flow/mlse_monitor/route.tcl
-	@$(STAGE) 5_2_route $(TOP_DIR) flow/mlse_monitor/detail_route.tcl $(TOP_DIR)/5_1_grt.odb \
+	@$(TOP_STAGE) 5_2_route $(TOP_DIR) flow/mlse_monitor/detail_route.tcl $(TOP_DIR)/5_1_grt.odb \
 	  -- env $(TOP_BACK_ENV) $(OPENROAD) flow/mlse_monitor/detail_route.tcl
 
 # extraction, timing and router markers of the routed top
 .PHONY: top-eco
 top-eco: top-route
-	@$(STAGE) 5_3_eco $(TOP_DIR) flow/mlse_monitor/eco_extract.tcl flow/mlse_monitor/eco.tcl \
+	@$(TOP_STAGE) 5_3_eco $(TOP_DIR) flow/mlse_monitor/eco_extract.tcl flow/mlse_monitor/eco.tcl \
 	  flow/mlse_monitor/clock_balance.tcl flow/mlse_monitor/wire_rc.tcl $(TOP_DIR)/5_2_route.hash \
 	  $(TOP_SDCS) \
 	  -- bash -c 'env $(TOP_BACK_ENV) ECO_INPUT=5_route $(OPENROAD) flow/mlse_monitor/eco_extract.tcl \
@@ -129,12 +129,12 @@ TOP_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.g
 .PHONY: top-final
 top-final: top-eco
 	@test -f $(TOP_VIEWS)/mlse_lane.gds || { echo "no routed lane views in $(LANE_VIEWS_DIR)"; exit 1; }
-	@$(STAGE) 5_4_vt $(TOP_DIR) flow/mlse_monitor/vt_eco.tcl flow/mlse_monitor/vt_apply.tcl flow/mlse_monitor/clock_balance.tcl $(TOP_DIR)/5_3_eco.hash \
+	@$(TOP_STAGE) 5_4_vt $(TOP_DIR) flow/mlse_monitor/vt_eco.tcl flow/mlse_monitor/vt_apply.tcl flow/mlse_monitor/clock_balance.tcl $(TOP_DIR)/5_3_eco.hash \
 	  -- bash -c 'env $(TOP_BACK_ENV) $(OPENROAD) flow/mlse_monitor/vt_eco.tcl \
 	    && env $(TOP_BACK_ENV) $(OPENROAD) flow/mlse_monitor/vt_apply.tcl'
-	@$(STAGE) 6_final $(TOP_DIR) flow/mlse_monitor/final.tcl $(TOP_DIR)/5_4_vt.hash \
+	@$(TOP_STAGE) 6_final $(TOP_DIR) flow/mlse_monitor/final.tcl $(TOP_DIR)/5_4_vt.hash \
 	  -- env $(TOP_BACK_ENV) $(OPENROAD) flow/mlse_monitor/final.tcl
-	@$(STAGE) 6_gds $(TOP_DIR) $(TOP_DIR)/6_final.def $(TOP_LEFS) $(TOP_GDS) \
+	@$(TOP_STAGE) 6_gds $(TOP_DIR) $(TOP_DIR)/6_final.def $(TOP_LEFS) $(TOP_GDS) \
 	  -- bash -c 'python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 	    --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(TOP_DIR)/klayout.lyt \
 	    --lef-files $(TOP_LEFS) --reference-dir $(TOP_DIR) \
@@ -143,12 +143,12 @@ top-final: top-eco
 	    -rd out_file=$(TOP_DIR)/6_final.gds -rd tech_file=$(TOP_DIR)/klayout.lyt -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py'
 	@for mode in func shift; do \
-	  $(STAGE) 6_timing_$$mode $(TOP_DIR) flow/mlse_monitor/stage_timing.tcl flow/mlse_monitor/wire_rc.tcl $(TOP_DIR)/6_final.hash \
+	  $(TOP_STAGE) 6_timing_$$mode $(TOP_DIR) flow/mlse_monitor/stage_timing.tcl flow/mlse_monitor/wire_rc.tcl $(TOP_DIR)/6_final.hash \
 	    $(TOP_CORNER_VIEWS) \
 	    -- env $(TOP_BACK_ENV) TIMING_STAGE=6_final MODE=$$mode SPEF_FILE=$(TOP_DIR)/6_final.spef \
 	    SDC_OUT=$(TOP_DIR)/6_final_$$mode.sdc $(OPENROAD) flow/mlse_monitor/stage_timing.tcl || exit 1; \
 	done
-	@$(STAGE) 6_images $(TOP_DIR) flow/mlse_monitor/images.tcl $(TOP_DIR)/6_final.hash \
+	@$(TOP_STAGE) 6_images $(TOP_DIR) flow/mlse_monitor/images.tcl $(TOP_DIR)/6_final.hash \
 	  -- env $(TOP_BACK_ENV) QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/mlse_monitor/images.tcl
 
 # Sign-off's wells check does not count the taps inside a partition's GDS,

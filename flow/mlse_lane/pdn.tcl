@@ -22,14 +22,71 @@ add_pdn_stripe -grid core -layer M5 -width $strap_width -pitch $strap_pitch \
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-# histogram macros, M4 rails to the M5 straps
-# Vias fitted to the rails are 96 nm tall on M4, an even multiple of its
-# minimum width (M4.W.3, 759 findings in S-top3), so the kit's own VIA45 is
-# arrayed instead, 24 nm tall on M4.
+# histogram macros, M4 rails to the M5 straps, through arrays of the kit's
+# VIA45
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeregfile_64x64
 add_pdn_connect -grid macros -layers {M4 M5} -fixed_vias VIA45
 
 pdngen
+
+# The grid generator draws each via array's M4 shape over the whole overlap of
+# the strap and the macro's 96 nm rail, and the deck rejects an M4 shape whose
+# height is an even multiple of M4's minimum width (M4.W.3). Such a shape is
+# made one minimum width lower, centred on the cuts, in a copy of the via that
+# replaces it wherever the grid placed it. The macros' GDS is empty, so the
+# via's shape is the only M4 drawn there.
+proc odd_height_m4_vias {nets} {
+  set block [ord::get_db_block]
+  set m4 [[ord::get_db_tech] findLayer M4]
+  set unit [$m4 getWidth]
+  set replaced {}
+  foreach via [$block getVias] {
+    set fix 0
+    foreach box [$via getBoxes] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getName] eq "M4"} {
+        set height [expr {[$box yMax] - [$box yMin]}]
+        if {$height % (2 * $unit) == 0} {
+          set fix 1
+        }
+      }
+    }
+    if {!$fix} {
+      continue
+    }
+    set copy [odb::dbVia_create $block "[$via getName]_M4odd"]
+    foreach box [$via getBoxes] {
+      set layer [$box getTechLayer]
+      set y0 [$box yMin]
+      set y1 [$box yMax]
+      if {[$layer getName] eq "M4"} {
+        set y0 [expr {$y0 + $unit / 2}]
+        set y1 [expr {$y1 - $unit / 2}]
+      }
+      odb::dbBox_create $copy $layer [$box xMin] $y0 [$box xMax] $y1
+    }
+    dict set replaced $via $copy
+  }
+  set count 0
+  foreach net_name $nets {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      set moved {}
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] && [$sbox getBlockVia] ne "NULL" && [dict exists $replaced [$sbox getBlockVia]]} {
+          lappend moved [list [dict get $replaced [$sbox getBlockVia]] {*}[$sbox getViaXY] [$sbox getWireShapeType]]
+          odb::dbSBox_destroy $sbox
+        }
+      }
+      foreach item $moved {
+        lassign $item copy x y type
+        odb::dbSBox_create $swire $copy $x $y $type
+        incr count
+      }
+    }
+  }
+  puts "M4 via shapes made one minimum width lower: [dict size $replaced] vias, $count instances"
+}
+odd_height_m4_vias {VDD VSS}
 
 foreach net_name {VDD VSS} {
   check_power_grid -net $net_name
