@@ -32,9 +32,20 @@ set tag [expr {$eco_round == 1 ? "eco" : "eco$eco_round"}]
 read_db $result_dir/$eco_input.odb
 source $::env(FLOW_DIR)/mlse_monitor/corners.tcl
 set ::clock_tree_built 1
-read_constraints $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/mlse_monitor/wire_rc.tcl
+# The constraints are read once parasitics are in, as sign-off reads them:
+# their port budgets count from the register nearest the mean clock arrival,
+# which is picked when they are read. Read before the parasitics, the ECO
+# stage picked a register that the extracted clock reached 16.6 ps after
+# sign-off's on V8, and the flow's extracted timing read scan_out[12] at
+# +24.0 ps of setup and s_axi_wstrb[3] at +14.8 ps of hold in shift mode,
+# where sign-off read -1.9 and -1.8 ps.
+proc read_top_constraints {} {
+  if {[info exists ::top_constraints_read]} return
+  set ::top_constraints_read 1
+  read_constraints $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+}
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 # a site free on either side of every cell, as in placement
@@ -142,6 +153,7 @@ if {$eco_round == 3} {
   foreach corner $corner_names {
     read_spef -corner $corner $result_dir/$eco_input.spef
   }
+  read_top_constraints
   lassign [remove_idle_buffers] removed touched
   puts "eco: $removed buffers removed from paths within 25 ps of setup"
 }
@@ -155,6 +167,7 @@ global_route -allow_congestion -congestion_iterations 25
 foreach corner $corner_names {
   read_spef -corner $corner $result_dir/$eco_input.spef
 }
+read_top_constraints
 
 set eco_report $report_dir/${tag}_timing.txt
 set file [open $eco_report w]

@@ -5,8 +5,6 @@ set report_dir $::env(REPORT_DIR)
 read_db $result_dir/4_cts.odb
 source $::env(FLOW_DIR)/mlse_monitor/corners.tcl
 set ::clock_tree_built 1
-read_constraints $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/mlse_monitor/wire_rc.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 # a site free on either side of every cell, as in placement
@@ -21,6 +19,15 @@ puts "route: [move_out_of_keepout] cells moved out of the keep-out and the strip
 detailed_placement
 global_connect
 estimate_parasitics -placement
+# The constraints are read once parasitics are in, as sign-off reads them:
+# their port budgets count from the register nearest the mean clock arrival,
+# which is picked when they are read. Read before the parasitics, the ECO
+# stage picked a register that the extracted clock reached 16.6 ps after
+# sign-off's on V8, and the flow's extracted timing read scan_out[12] at
+# +24.0 ps of setup and s_axi_wstrb[3] at +14.8 ps of hold in shift mode,
+# where sign-off read -1.9 and -1.8 ps.
+read_constraints $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
 
 # M1 to M7 around the keep-out, whose obstructions the router honours. With
 # no layer adjustment, the global route promised tracks that the detailed

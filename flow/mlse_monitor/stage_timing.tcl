@@ -7,8 +7,6 @@ set mode $::env(MODE)
 read_db $result_dir/$stage.odb
 source $::env(FLOW_DIR)/mlse_monitor/corners.tcl
 set ::clock_tree_built 1
-read_constraints constraints/mlse_monitor/$mode.sdc
-set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/mlse_monitor/wire_rc.tcl
 
 # The fast corner is read a second time, since one reading of the SPEF
@@ -20,6 +18,15 @@ if {[info exists ::env(SPEF_FILE)]} {
 } else {
   estimate_parasitics -placement
 }
+# The constraints are read once parasitics are in, as sign-off reads them:
+# their port budgets count from the register nearest the mean clock arrival,
+# which is picked when they are read. Read before the parasitics, the ECO
+# stage picked a register that the extracted clock reached 16.6 ps after
+# sign-off's on V8, and the flow's extracted timing read scan_out[12] at
+# +24.0 ps of setup and s_axi_wstrb[3] at +14.8 ps of hold in shift mode,
+# where sign-off read -1.9 and -1.8 ps.
+read_constraints constraints/mlse_monitor/$mode.sdc
+set_propagated_clock [all_clocks]
 
 set report $report_dir/${stage}_timing_$mode.txt
 tee -quiet -file $report {report_worst_slack -max}

@@ -17,8 +17,6 @@ set report_dir $::env(REPORT_DIR)
 read_db $result_dir/5_3_eco.odb
 source $::env(FLOW_DIR)/mlse_monitor/corners.tcl
 set ::clock_tree_built 1
-read_constraints $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 define_process_corner -ext_model_index 0 X
@@ -27,6 +25,15 @@ write_spef $result_dir/5_4_vt_before.spef
 foreach corner $corner_names {
   read_spef -corner $corner $result_dir/5_4_vt_before.spef
 }
+# The constraints are read once parasitics are in, as sign-off reads them:
+# their port budgets count from the register nearest the mean clock arrival,
+# which is picked when they are read. Read before the parasitics, the ECO
+# stage picked a register that the extracted clock reached 16.6 ps after
+# sign-off's on V8, and the flow's extracted timing read scan_out[12] at
+# +24.0 ps of setup and s_axi_wstrb[3] at +14.8 ps of hold in shift mode,
+# where sign-off read -1.9 and -1.8 ps.
+read_constraints $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
 # the clock arrivals that the ECO stage set, as extracted
 source $::env(FLOW_DIR)/mlse_monitor/clock_balance.tcl
 set file [open $report_dir/vt_balance.txt w]
