@@ -18,7 +18,10 @@ FOOTER = {".OPTION NUMDGT=6", ".OP", ".SAVE TYPE=IC FILE=compare.ic", ".END"}
 # every current to four digits, so the partitions' own currents are written
 # at full precision in both decks.
 MATCH_UV = 2.0
-TIMEOUT_S = 600
+
+# A solve on V7's final database took longer than 600 s with sign-off
+# running beside it.
+TIMEOUT_S = 2400
 
 
 def fail(message):

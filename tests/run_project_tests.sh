@@ -17,9 +17,10 @@ for test in "$@"; do
   name=$(basename "$test")
   name=${name%.*}
   log=$logs/$name.log
+  # flat timing of the final top runs twelve sessions of two to three minutes
   case $test in
-    *.py) timeout 1200 python3 "$test" > "$log" 2>&1 ;;
-    *) timeout 1200 "$test" > "$log" 2>&1 ;;
+    *.py) timeout 3600 python3 "$test" > "$log" 2>&1 ;;
+    *) timeout 3600 "$test" > "$log" 2>&1 ;;
   esac
   status=$?
   if [ $status -eq 0 ] && tail -n 1 "$log" | grep -Eq '^[0-9]+ passed, 0 failed$'; then
