@@ -25,19 +25,19 @@ step lane_signoff make lane-signoff THREADS=$threads SIGNOFF_JOBS=6 SIGNOFF_ARGS
 step top_build make top-handoff THREADS=$threads &
 wait
 
-# The top's run reads the partition's report for its levels check.
-step top_signoff make top-signoff THREADS=$threads SIGNOFF_ARGS=--record
-
-# targets that sign-off does not measure: the drop solve on its own beside
-# the others
+# The top's sign-off beside the checks that sign-off does not measure, which
+# read only the layouts. The top's run reads the partition's report for its
+# levels check. Seven jobs, four drop threads and two for the rest stay
+# within fifteen cores.
+step top_signoff make top-signoff THREADS=$threads SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record &
 step top_drop make top-check-drop TOP_DROP_DB=build/mlse_monitor/6_final.odb THREADS=4 &
 (
-  step lane_floorplan make lane-check-floorplan THREADS=$threads
-  step top_floorplan make top-check-floorplan TOP_CHECK_DB=build/mlse_monitor/6_final.odb THREADS=$threads
-  step top_wells make top-check-wells THREADS=$threads
+  step lane_floorplan make lane-check-floorplan THREADS=2
+  step top_floorplan make top-check-floorplan TOP_CHECK_DB=build/mlse_monitor/6_final.odb THREADS=2
+  step top_wells make top-check-wells THREADS=2
   step lane_cells scripts/check_cells.py --planned 26000 build/mlse_lane/6_final.v
   step top_cells scripts/check_cells.py --planned 14000 build/mlse_monitor/6_final.v
-  step handoff make handoff THREADS=$threads
+  step handoff make handoff THREADS=2
   step lane_lef make check-lane-lef
   step withdrawn make check-withdrawn-all
   step lane_scan tests/scan_shift.sh lane
