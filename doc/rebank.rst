@@ -59,8 +59,9 @@ Update pipeline
        measured at the ports on the capture's last event, so that it also
        runs on the netlists
      - 4
-     - sign-off bench check of this pass (signoff 1.6d) on the RTL, and its
-       gatesim check on S5's synthesized and final netlists
+     - the partition's sign-off in make signoff MS3 (signoff 1.6d): its
+       bench check on the RTL and its gatesim check on the synthesized and
+       final netlists
 
 Cost
 ----
@@ -85,20 +86,20 @@ typical-only view, derated by 10%, and are estimates.
        withdrawn macros (8.36 x 33.6 um), 4.1% of the partition's 18,317 um2
      - the kit's LEF of both macros
    * - Read path into the update pipeline
-     - clock to output 239.8 ps, bank select 120.8 ps, slack +681.0 ps at SS
-       (estimate)
-     - S5's final layout, the partition's functional constraints
+     - clock to output 239.8 ps, 182.6 ps on to the read-data register
+       through the bank select, slack +687.2 ps at SS (estimate)
+     - the partition's final layout of make signoff MS3 (commit 51a786b),
+       its functional constraints and extraction
    * - Read path into the readout adder
-     - slack +334.5 ps at SS (estimate)
+     - slack +277.3 ps at SS (estimate)
      - as above
    * - Macro inputs
-     - setup slack +547.1 ps at SS, hold +7.5 ps at FF, the partition's worst
-       hold (estimate)
+     - setup slack +558.8 ps at SS, hold +21.0 ps at FF (estimate)
      - as above
    * - Power
-     - 24 mW a lane at 3 mW a macro; 80.6 mW a lane on the workload in
-       sign-off, most of it macro internal power (estimates)
-     - the requirements; S3
+     - 24 mW a lane at 3 mW a macro; 80.7 mW a lane on the workload in
+       sign-off, 59.6 mW of it in the macros (estimates)
+     - the requirements; the partition's sign-off in MS3
 
 The macros are clocked early so that their 50 ps hold time is met without
 delay cells on their 1,136 inputs a lane, which the read path has room for.
