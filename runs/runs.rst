@@ -1055,6 +1055,76 @@ area over the core.
      - 0
      - not run
      - as R13
+   * - V9 (top)
+     - 7cc92a5
+     - ``mlse_monitor``
+     - V8's third ECO round run again with the constraints read after the parasitics: 9 idle buffers removed, 2 registers clocked earlier; 29 threshold swaps, final stage (sign-off constraints)
+     - +4.9
+     - 0
+     - +5.2
+     - 0
+     - 0 router markers
+     - as R13
+   * - S-v9 (top)
+     - V9 (RTL 0791f91, scripts 7cc92a5)
+     - ``mlse_monitor``
+     - sign-off of V9's slack, clock and electrical groups, six jobs; every item passes (report lost with the machine)
+     - +4.9 (SS)
+     - 0
+     - +5.2 (FF)
+     - 0
+     - not run
+     - as R13
+   * - MS1
+     - 7cc92a5
+     - both
+     - ``make signoff`` from a clean clone; the partition's sign-off S11 SIGNOFF PASS (26 of 30 mutants); the top was in detailed routing when the machine was shut down
+     - partition +83.7; top +11.4 on the global routes
+     - 0
+     - partition +7.4; top +10.1
+     - 0
+     - partition clean in its windows
+     - 18,317 (partition)
+   * - MS2
+     - 78a9264
+     - both
+     - ``make signoff`` from a clean clone on the next machine; the partition's sign-off S12 SIGNOFF PASS; the top's route stage stopped at setup -21.9 ps on the global routes (bar 20 ps)
+     - partition +49.9; top -21.9 on the global routes
+     - -43.2 (top)
+     - partition +8.7; top +10.5
+     - 0
+     - partition clean in its windows
+     - 18,317 (partition)
+   * - MS3, V10 (top)
+     - 51a786b
+     - ``mlse_monitor``
+     - MS2's clone resumed: global route again, detailed routing D10 (1 marker after 20 iterations), ECO E8 in three rounds (0 markers), 6 threshold swaps, final stage and GDS (sign-off constraints)
+     - +10.4
+     - 0
+     - +5.4 (FF); shift +6.0
+     - 0
+     - 0 router markers
+     - as R13
+   * - MS4, S-top8 (top)
+     - 92db40b
+     - ``mlse_monitor``
+     - ``make signoff`` resumed in MS3's clone with the stages kept: the partition's sign-off S14 (SIGNOFF PASS, 28 checks), S-top8 on V10 (seven jobs, ``--record``), SIGNOFF FAIL on one slew pin with the drop and n-well rows of the command open; every project check passes (15 of 16 steps)
+     - +10.3 (SS)
+     - 0
+     - +5.4 (FF)
+     - 0
+     - clean in 438 of 2,187 windows
+     - 215,250 (die)
+   * - S-rel2 (lane)
+     - 51a786b
+     - ``mlse_lane``
+     - release run of the sign-off command on MS2's partition layout, six jobs; SIGNOFF PASS, 29 checks, nothing open
+     - +49.9
+     - 0
+     - +8.7
+     - 0
+     - clean in its windows
+     - 18,317 (die)
 
 Synthesis cell counts against the requirements' estimates: the lane 47,148
 against 26,000 (commit 9550848), the top's own logic 17,771 against 14,000
@@ -1065,5 +1135,5 @@ macros), ``lane_place.rst`` (L1 and L2), ``lane_clock_tree.rst`` (C1 to C4), ``l
 ``lane_signoff.rst`` (S1), ``lane_second_pass.rst`` (L3 to S3), ``top_floorplan_place.rst`` (T1),
 ``top_clock_tree.rst`` (C1 to C5 of the top), ``top_route.rst`` (G1 to G4, T2 and T3),
 ``top_second_pass.rst`` (S4, T4 to G8, F1 to F3, N1), ``top_third_pass.rst`` (J1, P1 to P9, R1 of
-the top), ``top_fourth_pass.rst`` (S5, T6, C7 and R2 of the top, J2 to J5, K1 to K4, T7, C8 and R3 of the top), ``top_fifth_pass.rst`` (T8 to R7 of the top and what followed), ``top_sixth_pass.rst`` (D4, E1 to E3, V1, S-top1 and the flat timing and scan shift runs on V1), ``top_seventh_pass.rst`` (X1, C13, C14, R9, D5, V2 and P8), ``top_eighth_pass.rst`` (S6, S7, P9, C15 to C21, R10 to R15, D6), ``top_ninth_pass.rst`` (D7, E5, V3, S-top3, S8, R16 to V4 and S-top4), ``top_tenth_pass.rst`` (S9, S10, R17 to V8, S-top5 to S-top7). The lane's R3 slack is the flow's own, with ``scan_en``
+the top), ``top_fourth_pass.rst`` (S5, T6, C7 and R2 of the top, J2 to J5, K1 to K4, T7, C8 and R3 of the top), ``top_fifth_pass.rst`` (T8 to R7 of the top and what followed), ``top_sixth_pass.rst`` (D4, E1 to E3, V1, S-top1 and the flat timing and scan shift runs on V1), ``top_seventh_pass.rst`` (X1, C13, C14, R9, D5, V2 and P8), ``top_eighth_pass.rst`` (S6, S7, P9, C15 to C21, R10 to R15, D6), ``top_ninth_pass.rst`` (D7, E5, V3, S-top3, S8, R16 to V4 and S-top4), ``top_tenth_pass.rst`` (S9, S10, R17 to V8, S-top5 to S-top7), ``top_eleventh_pass.rst`` (V9, S-v9, MS1 to MS4, V10, S11 to S14, S-top8 and the release runs). The lane's R3 slack is the flow's own, with ``scan_en``
 free and in-session extraction, and reads hold 35 ps worse than sign-off's.
