@@ -7,8 +7,8 @@ The MLSE margin monitor is delivered as one hardened top level,
 803.58 x 267.86 um and connects its signal pins, its supply straps and its
 bumps. ``make handoff`` writes every view into ``build/handoff`` from the
 final databases of both levels. The figures below come from the top's
-routed layout V1 (commit a5e12b2) with the partition of S5 (commit 9872fbc),
-unless a row names another run.
+final layout V10 and the partition built with it in ``make signoff`` MS2
+to MS4 (commits 78a9264 to 92db40b), unless a row names another run.
 
 Outline and partitions
 ----------------------
@@ -118,17 +118,18 @@ their drops add.
      - Run
    * - ``mlse_lane``
      - 1%
-     - 0.82%
-     - S3, S4, S5
-   * - ``mlse_monitor``
+     - 0.966% on ``VDD``, 0.936% on ``VSS``
+     - S13
+   * - ``mlse_monitor``, the project's drop check, each partition's
+       80.6 mW drawn at its fed crossings
      - 2%
-     - 3.03% on ``VDD``, 2.84% on ``VSS``, with each partition at the
-       80.6 mW of its own sign-off run (open)
-     - S-top1 on V1
-   * - ``mlse_monitor``, floorplan grid
+     - 0.64% on ``VDD``, 0.59% on ``VSS``
+     - ``make top-check-drop`` on V10 in MS4
+   * - ``mlse_monitor``, sign-off's model, each partition joined at one
+       node
      - 2%
-     - 1.23% with the planned 34 mW a partition
-     - drop stage of N1 and T6
+     - 2.61% on ``VDD``, 2.52% on ``VSS`` (open, a row of the command's own)
+     - S-top8 on V10
 
 Clocks
 ------
@@ -142,9 +143,11 @@ any skew between the two pins is taken from those paths. In scan shift both
 pins carry one 100 MHz scan clock.
 
 Both pins expect an ideal clock edge. The insertion delay inside the block
-runs from the pin to the registers, and the trees were levelled at SS
-against the mean arrival at the top's core registers (tree stage C12, which
-V1 carries).
+runs from the pin to the registers. The partitions' clock pins are
+balanced 40 ps after the mean arrival at the top's core registers at SS,
+and the ECO stage moves single partitions and registers from there. The
+arrivals of V10, extracted after the ECO stage (``vt_balance.txt`` of the
+flow's reports):
 
 .. list-table::
    :header-rows: 1
@@ -154,18 +157,18 @@ V1 carries).
      - Mean arrival at SS (ps)
      - Mean arrival at FF (ps)
    * - ``clk``
-     - 5,409 core registers of the top
-     - 760.0
-     - 426.6
+     - 5,539 core registers of the top (657.0 to 1,054.5 ps at SS)
+     - 851.9
+     - 496.2
    * - ``clk``
-     - registers of the eight partitions, with 338.1 ps (SS) and 217.2 ps
+     - registers of the eight partitions, with 352.6 ps (SS) and 224.8 ps
        (FF) inside the partition from its timing view
-     - 758.2 to 794.5
-     - 446.5 to 490.4
+     - 870.9 to 928.5
+     - 494.4 to 544.7
    * - ``axi_clk``
      - 1,384 AXI registers
-     - 750.2
-     - 396.2
+     - 829.0
+     - 442.2
 
 The port budgets count from the mean clock arrival at the block's own
 registers, which the written SDC names as the reference pin of each delay.
@@ -223,8 +226,9 @@ The block has 36 scan chains on ``scan_in`` and ``scan_out``. Chains 0 to 3
 are the top's own, and chain ``4 + 4i + c`` runs through chain ``c`` of
 lane ``i``. ``scan_en`` is the shift enable and the clock gates' test enable.
 Every scan flop has an inverted output, so a chain inverts once for each flop.
-V1's final netlist holds 66,517 scan flops, with 1,382 flops on chain 0 and
-1,867 on chain 35 (``tests/scan_shift.sh``, which flushed all 36 chains).
+V10's final netlist holds 66,967 scan flops, with 1,382 flops on chain 0 and
+1,867 on chain 35 (``tests/scan_shift.sh`` in MS4, which flushed all 36
+chains of the placed and the final netlist).
 
 Views
 -----
@@ -279,9 +283,10 @@ Checks of the abstracts
 ``make check-lane-lef`` compares the partition's LEF with its routed
 database: the outline, every pin's name, direction and shapes, the supply
 pins against the M5 straps, every routed shape against the LEF's
-obstructions, and no blocked layer above M5. On S5 it passes: 234 signal pins
-and 38 straps of each supply match, and every shape of M1 to M5 lies inside
-the obstructions.
+obstructions, and no blocked layer above M5. On the partition of MS2 it
+passes (``make check-lane-lef`` in MS4): 234 signal pins and 38 straps of
+each supply match, and every shape of M1 to M5 lies inside the
+obstructions.
 
 ``make check-abstract`` times the routed top twice in the functional mode,
 once with the partitions' Liberty views and once flat with their netlists
@@ -290,11 +295,18 @@ judged at its check in the view and at its loads inside the partition in the
 flat netlist, and an output at its loads in the top. A view passes when no
 pin reads more than 1 ps better in the view than flat, for setup or hold.
 
-On V1 with the partition of S5 (``scripts/check_abstract_timing.sh`` on two
-threads, about 14 minutes) the views fail the comparison in every class at
-both corners. Until they pass, the partition's Liberty views serve the top's
-own flow only, and timing around the block is judged flat, with the
-partition's netlist and parasitics from the same hand-off.
+On V10 with the partition of MS2 (``scripts/check_abstract_timing.sh`` in
+MS4) the views pass one class of ten. The
+worst slack of every class reads in the view as flat or more pessimistic,
+except setup of the reset pins, but single pins read up to 4.3 ps better in
+the view than flat in the other classes, which the view's 3 ps margin does
+not cover, and ``u_lane7/rst_n`` reads 14.3 ps better at SS and 23.0 ps at
+FF. The worst path into ``u_lane7/rst_n`` at SS reads 285.9 ps in the view
+and 286.0 ps flat, so that pin's difference lies on another of its paths,
+which has not been traced. Until the views pass, they serve the top's own
+flow, and timing around the block is judged flat, with the partition's
+netlist and parasitics from the same hand-off. Flat timing of V10 meets
+every mode and corner (setup +9.7 ps at SS, hold +5.4 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -306,62 +318,54 @@ partition's netlist and parasitics from the same hand-off.
      - View better than flat by (ps)
    * - Sample inputs
      - SS
-     - -27.9, -4.1
-     - 99.6, 5.0
-     - 104.1 (``u_lane0/smp_valid`` hold)
+     - 12.9, 9.7
+     - 45.7, 54.1
+     - 3.3 (``u_lane3/smp_data[2]`` setup)
    * - Sample inputs
      - FF
-     - 315.7, 335.3
-     - 65.0, -5.6
-     - 75.5 (``u_lane0/smp_valid`` hold)
+     - 239.1, 238.2
+     - 51.7, 59.0
+     - 1.0 (``u_lane3/smp_data[2]`` setup)
    * - Sample ready
      - SS
-     - 314.1, 228.3
-     - 146.6, 203.5
-     - 88.9 (``u_lane2/smp_ready`` setup)
+     - 337.5, 347.1
+     - 223.4, 225.3
+     - 3.3 (``u_lane3/smp_ready`` hold)
    * - Sample ready
      - FF
-     - 550.2, 483.3
-     - 68.2, 117.8
-     - 68.5 (``u_lane5/smp_ready`` setup)
+     - 553.1, 559.3
+     - 94.1, 96.0
+     - 1.2 (``u_lane3/smp_ready`` hold)
    * - Configuration and capture inputs
      - SS
-     - 2.0, -65.3
-     - 201.3, 170.4
-     - 76.1 (``u_lane6/cfg_ref[54]`` setup)
+     - 71.4, 71.8
+     - 78.3, 87.5
+     - 3.4 (``u_lane3/cfg_ref[5]`` setup)
    * - Configuration and capture inputs
      - FF
-     - 496.0, 453.1
-     - 87.9, 81.0
-     - 49.2 (``u_lane1/rd_addr[1]`` setup)
+     - 536.8, 539.1
+     - 30.5, 36.2
+     - 1.2 (``u_lane3/cap_enable`` setup)
    * - Readout outputs
      - SS
-     - 12.6, 2.0
-     - 105.8, 91.9
-     - 16.7 (``u_lane0/cap_idle`` setup)
+     - 26.6, 36.9
+     - 43.8, 45.3
+     - 4.3 (``u_lane3/rd_data[11]`` hold)
    * - Readout outputs
      - FF
-     - 392.6, 386.3
-     - 18.7, 12.1
-     - 23.2 (``u_lane0/rd_valid`` hold)
+     - 475.3, 481.9
+     - 23.7, 25.9
+     - 1.5 (``u_lane3/rd_data[11]`` hold)
    * - Reset
      - SS
-     - -28.4, -82.7
-     - 274.6, 298.0
-     - 56.7 (``u_lane7/rst_n`` setup)
+     - 273.1, 264.8
+     - 202.3, 218.6
+     - 14.3 (``u_lane7/rst_n`` setup)
    * - Reset
      - FF
-     - 435.4, 407.4
-     - 188.4, 206.9
-     - 34.5 (``u_lane7/rst_n`` setup)
-
-The largest differences are on hold of the sample inputs and on setup of the
-configuration inputs and of ``smp_ready``. The view's reset check reads
--28.4 ps on ``rst_n`` where flat timing reads -82.7 ps, which is the
-difference between the top's sign-off (-29.1 ps) and flat timing. The view's
-checks are single values written at one input transition, while the flat run
-sees each pin's own transition and the partition's own clock tree. Which of
-these sets each difference has not been traced.
+     - 697.4, 697.6
+     - 88.2, 96.0
+     - 23.0 (``u_lane7/rst_n`` setup)
 
 Estimates
 ---------
@@ -372,7 +376,7 @@ These figures rest on models that are not signed off:
   partition's constraints derate it by 10% at every corner, so every path
   through a macro is an estimate.
 - Power is counted at 3 mW a macro, 24 mW of the 34 mW planned for a
-  partition. The partition's sign-off run measures 80.6 mW on the workload
-  (S3), most of it in the macros' internal power from the same typical view.
-  The top's drop figures above count each partition at that 80.6 mW.
+  partition. The partition's sign-off run measures 80.7 mW on the workload
+  (S13), 59.6 mW of it in the macros from the same typical view. The top's
+  drop figures above count each partition at its sign-off power.
 - The SPEF files of the three corners are one extraction.

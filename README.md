@@ -10,143 +10,120 @@ file, capture schedulers and a readout engine, and eight placements of one
 hardened lane partition, `mlse_lane`, each with eight `fakeregfile_64x64`
 macros.
 
-![Routed lane partition, eight macros along the north edge](runs/mlse_lane/final_layout_small.png)
-![Routed top (V7): eight partitions, the band around the keep-out](runs/mlse_monitor/final_layout_v7_small.png)
+![Routed top (V10): eight partitions and the band around the keep-out](runs/mlse_monitor/final_layout_ms3_small.png)
 
-The design is **not signed off**. The lane partition is routed, streamed to
-GDS and has its hand-off views. Its full sign-off run S10 (commit c0d7868,
-S8's layout) passes every check but the mutant bar, a row of the command's
-own in `signoff/pending`: the command's bounded proof decides survivor 31
-in some runs and not in others (26 or 25 of 30, bar 26). S10 reads setup
-+83.7 ps and hold +7.4 ps.
-
-The top was built again in this pass with S8's partition (R17 to V8,
-`runs/top_tenth_pass.rst`). V7 is its layout of record (scripts of commit
-b7260e2 for its last stages). It meets setup and hold in flat timing
-across the hierarchy at every corner and mode (12 of 12). Its full
-sign-off run S-top6 ends SIGNOFF FAIL:
-
-- every timing and slew item passes (setup +4.5 ps at SS, hold +3.2 ps);
-- it failed on the pending rows of those items, which nothing failed
-  under any more and which are now removed;
-- one register clock pin failed: the core reset synchronizer's output
-  stage read 187 ps of clock slew at TT. The third ECO round had moved its
-  clock to the far end of a 150 um clock net, and commit 26ca2a5 narrows
-  that move.
-
-What holds the top is that clock pin, the partition's macro-via DRC (759
-M4.W.3 findings), and the command's own rows for static drop, n-well taps
-and the levels check, which follows the partition's mutant row. V8 is the
-same round run again with the narrower move, and it leaves the
-synchronizer in place. In its partial sign-off S-top7, every clock item
-and the electrical group pass, and two slack items that passed on V7 miss
-by 1.9 and 1.8 ps.
+The design is **not signed off**. The lane partition is signed off: its
+sign-off runs in `make signoff` MS3 and MS4 (commits 51a786b and 92db40b)
+read SIGNOFF PASS, and the release run of the sign-off command on MS3's
+layout reads SIGNOFF PASS with nothing open (29 checks). The top's final
+layout V10 of that run meets setup and hold at every corner and mode in
+sign-off and in flat timing across the hierarchy, and flushes every scan
+chain, but its sign-off run S-top8 ends SIGNOFF FAIL on one pin over the slew limit
+(`wire13787/A`, 349.3 ps at SS against 320 ps), with two rows of the
+command's own open (static drop and n-well taps, where the project's own
+checks stand in and pass). Every other check of the top passes, among them
+timing at every corner and mode, clocks, DRC, routing rules, the levels
+check and the locked limits.
 
 ## Targets and results
 
 Each figure names the run that gave it; the runs are listed in
-[runs/runs.rst](runs/runs.rst) with their commits. S10 is the lane's latest
-full sign-off run (commit c0d7868) on S8's layout (commit 5dbd734,
-experiment clone, four threads), S3 to S9 its earlier ones, L3 the lane's
-placement in the pass of S3. For the top, V7 is the latest final layout of
-RTL 0791f91 (experiment clone, eight threads): R17 built with the scripts
-of commit 8482063, detailed route D9, the ECO stage E7's first two rounds
-(commits 33bcc22 and c0d7868) and its third round and the threshold swap
-with those of commit b7260e2; the flow constraints had no setup
-uncertainty at the partitions' pins until commit 43bf120, which the third
-round used. S-top6 is V7's full sign-off run (signoff 1.6d, ten jobs, the
-partition of S8 and its report S10), and S-top5 that of V5, the layout
-before E7's third round. V8 is that round run again with the scripts of
-commit 26ca2a5, and S-top7 its sign-off run of the slack, clock and
-electrical groups. V3 is the final layout of RTL aabc611 and S-top3
-its sign-off run, V4 the first of RTL 0791f91, V1 and S-top1 those of the
-earlier RTL (commit a5e12b2), T1 the top's first placement (commit
-68258b4), and "bench" the sign-off command's bench check of both levels in
-CI.
+[runs/runs.rst](runs/runs.rst) with their commits and records. MS2 is
+`make signoff` from a clean clone of commit 78a9264 with an empty build
+folder, which built the partition and stopped at the top's global route;
+MS3 is the same clone and build folder at commit 51a786b, where the
+content-stamped stages were kept and the top was built from its route
+stage to GDS (V10); MS4 is the same again at commit 92db40b, which ran both
+sign-off runs (S14 for the partition, S-top8 for the top, with `--record`)
+and every project check. The RTL and scripts of this README's commit are those of 92db40b;
+the commits after it change only records, documents and the pending list.
+S13 is MS3's partition sign-off and S-rel2 the release run on its layout.
+"bench" is the sign-off command's bench check of both levels.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | lane +83.7 ps after routing (S7 to S10); top of RTL 0791f91 +4.5 ps at SS, every corner and mode met (S-top6) in sign-off, +6.8 ps flat (V7); V5 had missed by 42.6 ps on a scheduler's capture stop into `u_lane6` (S-top5) | S10, S-top6, flat V7, S-top5 |
-| Hold at every corner | met | lane +7.4 ps (worst of all corners); top +3.2 ps (shift at SS; functional +5.2 ps at FF), every corner and mode met (S-top6) in sign-off, met at every corner and mode flat (worst +9.5 ps, shift FF; V7) | S10, S-top6, flat V7 |
-| Uncertainty | 35 ps setup, 8 ps hold | in every SDC; sign-off's sdc check passes | S-top3, CI |
-| Lane port delays | 440 ps | in the top's SDC; sign-off's constrained check passes | S-top3 |
-| AXI and `irq` delays | 1.25 ns against the AXI clock | in the top's SDC; sign-off's constrained check passes | S-top3 |
-| Modes | functional and scan shift | both signed off at the lane; top: both met in flat timing on V7, sign-off above | S10, flat V7, S-top6 |
-| SLVT share | at most 32% | lane 18.3% of placed instances, top 9.8% | L3, T1 |
+| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | lane +49.9 ps; top +10.3 ps in sign-off, +9.7 ps flat across the hierarchy | S13, S14, S-top8, flat V10 |
+| Hold at every corner | met | lane +8.7 ps (worst corner, FF); top +5.4 ps (FF), shift +6.1 ps (SS); flat +5.4 ps (functional, FF) | S14, S-top8, flat V10 |
+| Modes | functional and scan shift | both met at both levels in sign-off and in flat timing (12 of 12 mode and corner checks) | S14, S-top8, flat V10 |
+| Uncertainty | 35 ps setup, 8 ps hold | in every SDC; sign-off's sdc check passes | S14, S-top8 |
+| Lane port delays | 440 ps | in the top's SDC; sign-off's constrained check passes | S-top8 |
+| AXI and `irq` delays | 1.25 ns against the AXI clock | in the top's SDC; sign-off's constrained check passes | S-top8 |
+| Slew | 320 ps | lane met; top: one pin over, `wire13787/A` at 349.3 ps at SS (open) | S14, S-top8 |
+| Clock slew and port-register skew | 60 ps at TT; 5% of the period | lane 48.6 ps, port skew 46.4 ps against 62.5 ps; top 49.3 ps; port skew 35.6 ps in `clk` and 25.0 ps in `axi_clk` at SS (62.5 and 125 ps) | S13, S-top8 |
+| SLVT share | at most 32% | lane 18.3%, top 15.6% of instances | `scripts/check_cells.py` in MS4 |
 | Starting utilization, partition | 50% | 50.0% | L3 |
-| Channels between partitions | at most 10 um | 9.99 um between rows, 9.98 um between columns | `make top-check-floorplan` |
-| Keep-out | about 5% of the outline | 103.73 um square, 5.00% | `make top-check-floorplan` |
-| Static drop, partition | 1% (its share of 3%) | 0.97% with the VIA45 arrays at the macros (S9, S10; 0.82% in S3 to S7) | S10 |
-| Static drop, top | 2% (its share of 3%) | sign-off reads 2.61% on VDD and 2.52% on VSS with each partition joined at one node (open, a row of the command in `signoff/pending`); the project's own check with each partition's 80.6 mW drawn at its feed crossings reads 0.61% and 0.59% on V4's final database, and failed on V7's, where ngspice passed its 600 s limit with the machine loaded | S-top6; `make top-check-drop` on V7 and V4 |
+| Channels between partitions | at most 10 um | 9.99 um between rows, 9.98 um between columns | `make top-check-floorplan` in MS4 |
+| Keep-out | about 5% of the outline | 103.73 um square, 5.00% | `make top-check-floorplan` in MS4 |
+| Static drop, partition | 1% (its share of 3%) | 0.966% on VDD, 0.936% on VSS | S13 |
+| Static drop, top | 2% (its share of 3%) | sign-off's model 2.61% on VDD and 2.52% on VSS, with each partition joined at one node (open, a row of the command's own); the project's check with each partition's 80.6 mW drawn at its fed crossings 0.64% and 0.59% | S-top8, `make top-check-drop` in MS4 |
 | Updates a lane a cycle | 4 | 4.0 at both levels | bench |
 | Dropped updates | 0 | 0 | bench |
-| Update latency after the survivor exit | at most 6 cycles | 4 | `tests/lane_latency.sh` |
-| Withdrawn macro in any netlist | none | none | `make check-withdrawn` |
-| Reset at power-up | every register reset before use | the top's testbench from a random initial state passes at 8 of 8 seeds since commit 0791f91 (4 of 8 before); sign-off's gate simulation passes on V5 and V7 (14 of 14) and failed on V3 | `tests/top_power_up.sh`, S-top5, S-top6 |
-| Scan shift through every chain | every chain flushes | lane 8 of 8 on the final netlists of S3 and S5; top 36 of 36 on V7's placed and final netlists (72 of 72) | `tests/scan_shift.sh` |
-| Flat timing across the hierarchy | met | 12 of 12 mode and corner checks pass on V7 (setup +6.8 ps at SS, hold +9.5 ps in shift at FF); 11 of 12 on V4 and V3, 8 on V1 | `tests/flat_timing.sh`, V7 |
-| DRC, LVS of the lane | clean | clean, no marker beyond a stock block's, in the lane's own sampled DRC | S3 to S10 |
-| DRC, LVS of the top | clean | V7: 0 router markers (D9, E7); routing rules and the traced wires pass; DRC reads 759 M4.W.3 findings, all on the partition's macro vias, whose M4 shapes the power grid generator still draws 96 nm tall with the kit's VIA45 (open, needs the partition rebuilt); LVS the n-well taps, a row of the command (the project's wells check passes on V7: 0 of 6,074 islands untapped) | S-top6, S-top5 |
-| Clock slew and port-register skew | 60 ps at TT; 5% of the period | every clock item passes on V5 and on V8; on V7 all but one register clock pin (the reset synchronizer's output stage, 187 ps at TT, above), with port-register skew passing (V4: 234 of 7,243 register clock pins over 60 ps, one port register 72.4 ps late) | S-top5, S-top6, S-top7 |
-| Lane size | about 26,000 cells | 47,148 synthesized; planned size corrected to 48,000 | L3 |
-| Top size | about 14,000 cells | 18,576 synthesized at RTL 0791f91 (R17; 18,528 at aabc611, 17,771 at T1) | R17 |
-| Outline | 3:1 | 803.58 x 267.86 um, 215,247 um2 | `make top-check-floorplan` |
+| Update latency after the survivor exit | at most 6 cycles | 4 | `tests/lane_latency.sh` in MS4, bench |
+| Withdrawn macro in any netlist | none | none in 300 files of both levels | `make check-withdrawn-all` in MS4 |
+| Reset at power-up | every register reset before use | the top's testbench from a random initial state passes at 8 of 8 seeds; sign-off's gate simulation passes (14 of 14) | `tests/top_power_up.sh` in MS4, S-top8 |
+| Scan shift through every chain | every chain flushes | lane 8 of 8; top 36 of 36 chains (66,967 flops) on V10's placed and final netlists (72 of 72) | `tests/scan_shift.sh` in MS4 |
+| DRC, LVS of the lane | clean | clean in its own sampled DRC and traced LVS | S13, S14 |
+| DRC, LVS of the top | clean | DRC clean in sign-off's sampled windows (438 of 2,187), the partition's macro vias now drawn 72 nm tall on M4; routing rules and traced wires pass; LVS the n-well taps, a row of the command's own (the project's wells check passes: 0 of 6,074 islands untapped) | S-top8 |
+| Lane size | about 26,000 cells | 47,148 synthesized; planned size corrected to 48,000 | S13 |
+| Top size | about 14,000 cells | 18,576 synthesized | S-top8 |
+| Outline | 3:1 | 803.58 x 267.86 um, 215,247 um2 (goal 215,250); lane 18,317 um2 (goal 18,320) | `make top-check-floorplan`, S13 |
 
 Macro timing and power rest on the macro's typical-only abstract view, so
-those figures are estimates. The lane's sign-off power is 80.6 mW on the
-workload (S3), against the 34 mW planned.
+those figures are estimates. The lane's sign-off power is 80.7 mW on the
+workload (S13), against the 34 mW planned.
 
 ## Status
 
 The RTL was frozen at commit 91c109d, with the outline that the lane's 50%
-starting utilization sets, 803.58 x 267.86 um (215,247 um2). The top's RTL
-changed twice since, as the specification's RTL freeze section lists with
-the reports that called for each change: at commit aabc611 (a register
-stage per partition column for the core reset, the read request and the
-returned words, and the result store's read in two registered levels), and
-at commit 0791f91 (the partitions' reset also taken straight from the
-synchronizer, so that they are reset at power-up).
+starting utilization sets. The top's RTL changed twice since, as the
+specification's RTL freeze section lists with the reports that called for
+each change: at commit aabc611 (a register stage per partition column for
+the core reset, the read request and the returned words, and the result
+store's read in two registered levels), and at commit 0791f91 (the
+partitions' reset also taken straight from the synchronizer).
 
-Closed: the specification (`doc/specification.rst`), the interface
-(`doc/interface.rst`), the design review (`doc/design_review.rst`), the
-rebank note (`doc/rebank.rst`) and the integration notes
-(`doc/integration.rst`); the RTL of both levels; the reference model, the
-generated cases and both self-checking testbenches, whose coverage and
-mutants the sign-off command judges in CI; the lane's flow to GDS, its
-post-route repair stage, its views and its sign-off (open only on the
-command's own row, S10); the top's flow to GDS with a three-round ECO stage
-on the extracted layout; on V7, the top's timing, slew and clock items in
-sign-off (S-top6), flat timing at every corner and mode, the scan shift
-through all 36 chains of the final netlist, the gate simulation, the
-routing rules and the traced wires; the project's own checks that stand in
-for two sign-off items that cannot judge a partition at the top, static
-drop (`make top-check-drop`) and n-well taps (`make top-check-wells`,
-PASS on V7); the top's floorplan check in CI.
+Closed:
 
-Open:
+- the specification, the interface, the design review, the rebank note and
+  the integration notes (`doc/`);
+- the RTL of both levels, the reference model, the generated cases and both
+  self-checking testbenches, whose coverage and mutants the sign-off
+  command judges;
+- the lane partition: signed off (S13, S14 and the release run S-rel2, all
+  SIGNOFF PASS);
+- the top's flow from the checkout to GDS and hand-off views in one `make`,
+  with a three-round ECO stage and a threshold swap on the routed layout;
+- on V10: every timing item of sign-off, flat timing at all 12 mode and
+  corner checks, the scan shift of all 36 chains, the gate simulation, the
+  routing rules and the traced wires;
+- the project's checks that stand in for two sign-off items that cannot
+  judge a partition at the top: static drop (`make top-check-drop`) and
+  n-well taps (`make top-check-wells`);
+- the hand-off views (`make handoff`) and the partition's LEF check.
 
-- the lane's mutant bar, a row of the command's own in `signoff/pending`:
-  25 or 26 of 30 caught (bar 26), as its bounded proof decides survivor 31
-  or runs out of time (S9, S10 and a run of the group alone);
-- the top's DRC: 759 M4.W.3 findings on the partition's macro vias, whose
-  M4 shapes the power grid generator draws 96 nm tall even with the kit's
-  VIA45 (S8's partition, S-top5 and S-top6). The partition's macro grid
-  must draw them at an odd multiple of the minimum width, and both levels
-  be built again;
-- static drop at the top and n-well taps, rows of the command; the
-  project's drop check timed out in ngspice (600 s) on V7 with the machine
-  loaded, and passed on V4's final database (0.61% and 0.59%);
-- the partition's timing views against flat timing on V7: the worst of
-  each class agrees or is pessimistic, but single pins read 0.9 to 4.5 ps
-  better in the view than flat, and `u_lane7/rst_n` setup 42.7 ps better
-  at SS (9 of 10 items of `scripts/check_abstract_timing.sh` fail, listed);
-- V7's last stages were run by hand from the scripts of their commits,
-  with stage stamps written for databases that those scripts give, and its
-  first stages used the flow constraints before commit 43bf120; a full
-  `make signoff` from a clean checkout at one commit has not been
-  completed;
+Open (each in `signoff/pending` with its figures and cause):
+
+- the top's one slew pin, `wire13787/A` at 349.3 ps against 320 ps at
+  SS. Its net was changed in the ECO stage's last round and repaired on wire
+  loads; the driver's SLVT twin reads 329.7 ps, so it needs a larger driver
+  and the net routed again in that round, then the top's last stages and
+  sign-off again;
+- static drop at the top and n-well taps, rows of the command's own, which
+  joins each partition at one node and traces a partition to its pins only;
+  the project's checks that stand in pass on V10 (0.64% and 0.59%; 0 of
+  6,074 islands untapped);
+- the release run of the sign-off command on the top, and release 1.0,
+  which wait for the top's sign-off;
+- the partition's timing views against flat timing on V10: the worst of
+  each class reads as flat or more pessimistic except reset setup, but
+  single pins read 1.0 to 4.3 ps better in the view than flat, and
+  `u_lane7/rst_n` setup 14.3 ps at SS and 23.0 ps at FF (9 of 10 items of
+  `scripts/check_abstract_timing.sh`, listed misses);
+- the partition's mutant bar, a row of the command's own: 26 of 30 in
+  every full sign-off run of this pass, 25 of 30 in the mutant group alone
+  in `make ci`, as its bounded proof decides one more survivor or not;
 - the model check of a 1+0.9D target whose rounding gives two symbol pairs
-  the same level (listed in `signoff/pending`).
+  the same level.
 
 ## Building and testing
 
