@@ -279,7 +279,9 @@ final report and by sign-off. Its net was changed in the ECO stage's last
 round, whose repair read it on wire loads (EST-0027). A trial of the vt
 stage that gives the net's driver (a BUFx2 with LVT) its SLVT twin, on a
 copy of V10's ECO database, read 329.7 ps: still over, so it was not
-committed. The driver needs a larger size with the net routed again, in the
+committed. On the same extracted wire, a BUFx3 in its place reads 308.0 ps,
+a BUFx4 289.6 ps and a BUFx6f 270.8 ps (sta on V10's final netlist with
+its SS parasitics, the cell replaced in the session). The driver needs a larger size with the net routed again, in the
 ECO stage's last round, and the top's last stages and both sign-off runs
 again.
 
