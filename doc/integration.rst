@@ -5,19 +5,18 @@ The MLSE margin monitor is delivered as one hardened top level,
 ``mlse_monitor``, that contains eight placements of the lane partition
 ``mlse_lane``. The chip places the top as a hard block of
 803.58 x 267.86 um and connects its signal pins, its supply straps and its
-bumps. ``make handoff`` writes every view into ``build/handoff`` from the
-final databases of both levels. The figures below come from the top's
-final layout V10 and the partition built with it in ``make signoff`` MS2
-to MS4 (commits 78a9264 to 92db40b), unless a row names another run.
+bumps. The figures below come from the final layout V10 of the top and the
+partition built with it in ``make signoff`` MS2 to MS4 (commits 78a9264 to
+92db40b), unless a row names another run.
 
 Outline and partitions
 ----------------------
 
 The partitions stand in two rows of four columns. Lane ``i`` is placed in
-column ``i / 2``, the even lanes in the south row. Column 0 is mirrored, so
-that its west pins face the band of top logic between columns 0 and 1, which
-also holds the keep-out. Channels are 9.98 um between columns and 9.99 um
-between rows.
+column ``i / 2``, with the even lanes in the south row. Column 0 is mirrored,
+so that its west pins face the band of top logic between columns 0 and 1,
+which also holds the keep-out. Channels are 9.98 um between columns and
+9.99 um between rows.
 
 .. list-table::
    :header-rows: 1
@@ -85,29 +84,31 @@ Pins
      - M5
      - x 154.8 to 648.3
 
-The lane ports stand in lane order from west to east, each lane's 26 pins
-within about 2.4 um under its own column.
+The lane ports are placed in lane order from west to east. The 26 pins of
+a lane lie within about 2.4 um, under the column of that lane.
 
 Keep-out
 --------
 
 The keep-out is a square of 103.728 um from (215.952, 82.032) to
-(319.680, 185.760), 5.00% of the outline, centred on the long axis at a third
-of the width. It is reserved for the chip's thermal and process monitor. The
-top places no cell in it and carries a routing obstruction over it on every
-layer from M1 to M7. Only the M8 and M9 supply straps cross it.
+(319.680, 185.760). It covers 5.00% of the outline and is centred on the long
+axis at a third of the width. It is reserved for the thermal and process
+monitor of the chip. The top places no cell in it and carries a routing
+obstruction over it on all layers from M1 to M7. Only the M8 and M9 supply
+straps cross it.
 
 Supply
 ------
 
-The supply pins are the top's M9 straps: 160 straps of 1.5 um for each of
-``VDD`` and ``VSS``, alternating every 2.5 um across the whole width and
-running the full height of the core. The top's drop runs model each bump as feed points on the M9 straps under its 16 um pad, at a
-50 um pitch for each rail, so the chip must give at least that bump density
-over the block.
+The supply pins are the M9 straps of the top. There are 160 straps of
+1.5 um for each of ``VDD`` and ``VSS``. They alternate every 2.5 um across
+the whole width and run the full height of the core. The drop runs of the top
+model each bump as feed points on the M9 straps under its 16 um pad, at a
+50 um pitch for each rail. The chip must therefore give at least that bump
+density over the block.
 
-The static drop limit of 3% of 0.70 V is shared between the levels, since
-their drops add.
+The static drop limit of 3% of 0.70 V is shared between the levels,
+because their drops add.
 
 .. list-table::
    :header-rows: 1
@@ -120,15 +121,16 @@ their drops add.
      - 1%
      - 0.966% on ``VDD``, 0.936% on ``VSS``
      - S13
-   * - ``mlse_monitor``, the project's drop check, each partition's
-       80.6 mW drawn at its fed crossings
+   * - ``mlse_monitor``, project drop check, 80.6 mW of each partition
+       drawn at its fed crossings
      - 2%
      - 0.64% on ``VDD``, 0.59% on ``VSS``
      - ``make top-check-drop`` on V10 in MS4
-   * - ``mlse_monitor``, sign-off's model, each partition joined at one
+   * - ``mlse_monitor``, sign-off model, each partition joined at one
        node
      - 2%
-     - 2.61% on ``VDD``, 2.52% on ``VSS`` (open, a row of the command's own)
+     - 2.61% on ``VDD``, 2.52% on ``VSS`` (open, a row of the sign-off
+       command)
      - S-top8 on V10
 
 Clocks
@@ -136,18 +138,18 @@ Clocks
 
 ``clk`` carries the 800 MHz core clock. ``s_axi_aclk`` carries the 400 MHz
 AXI clock, which must be divided by two from the same source and rise with a
-rising edge of ``clk`` at the pins. The top's constraints declare it as a
-clock generated from ``clk`` at its own port with no latency of its own, and
-every crossing between the domains is a timed path without a synchronizer, so
-any skew between the two pins is taken from those paths. In scan shift both
-pins carry one 100 MHz scan clock.
+rising edge of ``clk`` at the pins. The constraints of the top declare it
+as a clock generated from ``clk`` at its port, with no latency of its own.
+Each crossing between the domains is a timed path without a synchronizer.
+Any skew between the two pins is therefore taken from those paths. In scan
+shift both pins carry one 100 MHz scan clock.
 
 Both pins expect an ideal clock edge. The insertion delay inside the block
-runs from the pin to the registers. The partitions' clock pins are
-balanced 40 ps after the mean arrival at the top's core registers at SS,
-and the ECO stage moves single partitions and registers from there. The
-arrivals of V10, extracted after the ECO stage (``vt_balance.txt`` of the
-flow's reports):
+runs from the pin to the registers. The clock pins of the partitions are
+balanced 40 ps after the mean arrival at the core registers of the top at SS.
+The ECO stage moves single partitions and registers from there. The table
+gives the arrivals of V10, extracted after the ECO stage (``vt_balance.txt``
+in the flow reports).
 
 .. list-table::
    :header-rows: 1
@@ -170,11 +172,11 @@ flow's reports):
      - 829.0
      - 442.2
 
-The port budgets count from the mean clock arrival at the block's own
-registers, which the written SDC names as the reference pin of each delay.
-A lane input is therefore due 440 ps after the clock edge as it reaches the
-block's registers, not after the edge at ``clk``. Every port is constrained
-with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
+The port budgets count from the mean clock arrival at the registers of the
+block, which the written SDC names as the reference pin of each delay. A lane
+input is therefore due 440 ps after the clock edge as it reaches the
+registers of the block, not after the edge at ``clk``. Each port is
+constrained with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
 
 .. list-table::
    :header-rows: 1
@@ -191,7 +193,7 @@ with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
    * - ``scan_in`` in, ``scan_out`` out, functional mode
      - ``clk``
      - 625 ps, 0
-   * - every port but the resets, shift mode
+   * - all ports but the resets, shift mode
      - scan clock
      - 5,000 ps, 0
 
@@ -199,43 +201,44 @@ Resets
 ------
 
 ``rst_n`` resets the core domain and ``s_axi_aresetn`` the AXI domain. Both
-are active low. A falling pin asserts its domain's reset at once, and its
-release is taken through a two-stage synchronizer on the domain's own clock.
-Every other register resets synchronously at its next clock edge, so both
-clocks must run while a reset is held. The testbench holds each reset for at least four core cycles. The
-pins are constrained to reach their synchronizers within one period of the
-domain's clock (1,250 ps for ``rst_n`` and 2,500 ps for ``s_axi_aresetn``)
-and have no hold check.
+are active low. A falling pin asserts the reset of its domain at once. The
+release is taken through a two-stage synchronizer on the clock of that
+domain. All other registers reset synchronously at their next clock edge.
+Both clocks must therefore run while a reset is held. The testbench holds
+each reset for at least four core cycles. The pins are constrained to reach
+their synchronizers within one period of the domain clock (1,250 ps for
+``rst_n`` and 2,500 ps for ``s_axi_aresetn``) and have no hold check.
 
 No order between the two resets is required. A reset of one domain alone
-never creates a command in the other, and no port accepts a transfer while
-the logic behind it is in reset (``lane_ready`` is low in a core reset, the
-AXI ready outputs are low in an AXI reset). A core reset alone returns every
-lane to idle and keeps the AXI configuration. An AXI reset alone clears the
-configuration and the interrupt state while running captures finish with
-their own copies. The full outcome of each case is given in the interface
-specification, section Resets of one domain.
+creates no command in the other. No port accepts a transfer while the logic
+behind it is in reset (``lane_ready`` is low in a core reset, and the AXI
+ready outputs are low in an AXI reset). A core reset alone returns all lanes
+to idle and keeps the AXI configuration. An AXI reset alone clears the
+configuration and the interrupt state, while running captures finish with
+the copies they hold. The full outcome of each case is given in the
+interface specification, section Resets of one domain.
 
-In test mode (``test_mode`` high) each reset pin drives its domain's
-registers directly, past the synchronizer.
+In test mode (``test_mode`` high) each reset pin drives the registers of its
+domain directly, bypassing the synchronizer.
 
 Scan
 ----
 
 The block has 36 scan chains on ``scan_in`` and ``scan_out``. Chains 0 to 3
-are the top's own, and chain ``4 + 4i + c`` runs through chain ``c`` of
-lane ``i``. ``scan_en`` is the shift enable and the clock gates' test enable.
-Every scan flop has an inverted output, so a chain inverts once for each flop.
-V10's final netlist holds 66,967 scan flops, with 1,382 flops on chain 0 and
-1,867 on chain 35 (``tests/scan_shift.sh`` in MS4, which flushed all 36
-chains of the placed and the final netlist).
+belong to the top. Chain ``4 + 4i + c`` runs through chain ``c`` of lane
+``i``. ``scan_en`` is the shift enable and the test enable of the clock
+gates. Each scan flop has an inverted output, and a chain therefore inverts
+once for each flop. The final netlist of V10 contains 66,967 scan flops, with
+1,382 on chain 0 and 1,867 on chain 35. These counts come from
+``tests/scan_shift.sh`` in MS4, which flushed all chains of the placed and
+the final netlist.
 
 Views
 -----
 
-``make handoff`` writes these files into ``build/handoff``. Each is written by
-``scripts/handoff.sh`` from the final stage of its level, and the top's part
-is refused when the top was built on other partition views than the ones
+``make handoff`` writes these files into ``build/handoff``. Each is written
+by ``scripts/handoff.sh`` from the final stage of its level. The part for the
+top is refused when the top was built on partition views other than the ones
 handed off.
 
 .. list-table::
@@ -273,46 +276,45 @@ handed off.
      - fast, 0.77 V, 0 C
      - hold
 
-The kit has one set of extraction rules, so the three SPEF files of a level
-hold the same extraction. No abstract of the top is built, since the chip
-takes the top's GDS and netlist.
+No abstract of the top is built, because the chip takes the GDS and netlist
+of the top.
 
 Checks of the abstracts
 -----------------------
 
-``make check-lane-lef`` compares the partition's LEF with its routed
-database: the outline, every pin's name, direction and shapes, the supply
-pins against the M5 straps, every routed shape against the LEF's
-obstructions, and no blocked layer above M5. On the partition of MS2 it
-passes (``make check-lane-lef`` in MS4): 234 signal pins and 38 straps of
-each supply match, and every shape of M1 to M5 lies inside the
-obstructions.
+``make check-lane-lef`` compares the LEF of the partition with its routed
+database. It checks the outline and the name, direction and shapes of each
+pin. It also checks the supply pins against the M5 straps and each routed
+shape against the LEF obstructions, and it checks that no layer above M5 is
+blocked. The check passes on the partition of MS2 (``make check-lane-lef``
+in MS4). The 234 signal pins and the 38 straps of each supply match, and all
+shapes on M1 to M5 lie inside the obstructions.
 
-``make check-abstract`` times the routed top twice in the functional mode,
-once with the partitions' Liberty views and once flat with their netlists
-and parasitics, and compares the slack at every partition pin. An input is
-judged at its check in the view and on the paths through its loads inside
-the partition in the flat netlist, and an output on the paths through its
-loads in the top. Path slacks come from path searches, which remove clock
-reconvergence pessimism path by path; the slack that OpenSTA keeps on a pin
-that is not an endpoint does not, and read ``u_lane7/rst_n`` 24.4 ps worse
-in setup and 10.3 ps better in hold than its worst paths at FF. A view
-passes when no pin reads more than 1 ps better in the view than flat, for
-setup or hold.
+``make check-abstract`` times the routed top twice in the functional mode.
+One run uses the Liberty views of the partitions, and the other is flat, with
+their netlists and parasitics. The slack at each partition pin is compared
+between the two. In the view an input is judged at its check, and in the
+flat netlist on the paths through its loads inside the partition. An output
+is judged on the paths through its loads in the top. Path slacks come from
+path searches, which remove clock reconvergence pessimism path by path. The
+slack that OpenSTA keeps on a pin that is not an endpoint does not remove
+it. That slack read ``u_lane7/rst_n`` 24.4 ps worse in setup and 10.3 ps
+better in hold than its worst paths at FF. A view passes when no pin reads
+more than 1 ps better in the view than flat, for setup or hold.
 
 The views are characterized for a clock pin slew of 5 ps on early paths and
-140 ps on late paths. V10's tree reaches the eight clock pins with 9.8 ps
-(``u_lane3`` at FF) to 55.1 ps (``u_lane6`` at SS); the fast edge of 60 ps
-that the views had before read single pins of ``u_lane3`` up to 4.3 ps
-better than flat timing. A top whose tree gives a partition's clock pin
-less than 5 ps or more than 140 ps of slew must characterize the views
-again.
+140 ps on late paths. The clock tree of V10 reaches the eight clock pins
+with 9.8 ps (``u_lane3`` at FF) to 55.1 ps (``u_lane6`` at SS). The views
+had a fast edge of 60 ps before, which read single pins of ``u_lane3`` up to
+4.3 ps better than flat timing. The views must be characterized again for a
+top whose tree gives the clock pin of a partition a slew outside this range.
 
-MS3's partition, characterized with the views script of commit a4bae53,
-against the hand-off of V10 (``scripts/check_abstract_timing.sh``, trial
-run recorded in ``runs/top_twelfth_pass.rst``): every class passes, and no
-pin reads better in the view than flat. The check has not yet run in a
-``make signoff`` with these views.
+The table gives the check of the MS3 partition, characterized with the views
+script of commit a4bae53, against the hand-off of V10. It was a trial run of
+``scripts/check_abstract_timing.sh``, recorded in
+``runs/top_twelfth_pass.rst``. All classes pass, and no pin reads better in
+the view than flat. The check has not yet run in a ``make signoff`` with
+these views.
 
 .. list-table::
    :header-rows: 1
@@ -379,10 +381,12 @@ Estimates
 These figures rest on models that are not signed off:
 
 - The histogram macro ``fakeregfile_64x64`` has only a typical view. The
-  partition's constraints derate it by 10% at every corner, so every path
-  through a macro is an estimate.
-- Power is counted at 3 mW a macro, 24 mW of the 34 mW planned for a
-  partition. The partition's sign-off run measures 80.7 mW on the workload
-  (S13), 59.6 mW of it in the macros from the same typical view. The top's
-  drop figures above count each partition at its sign-off power.
-- The SPEF files of the three corners are one extraction.
+  constraints of the partition derate it by 10% at all corners. All paths
+  through a macro are therefore estimates.
+- Power is counted at 3 mW a macro, which gives 24 mW of the 34 mW planned
+  for a partition. The sign-off run of the partition measures 80.7 mW on the
+  workload (S13), of which 59.6 mW is in the macros, from the same typical
+  view. The drop figures of the top above count each partition at its
+  sign-off power.
+- The kit has one set of extraction rules. The SPEF files of the three
+  corners of a level therefore hold the same extraction.
