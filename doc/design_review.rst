@@ -11,7 +11,9 @@ Findings U1 to U10 come from a reading of the later change to the top's RTL
 by someone who did not write it. Findings V1 to V13 come from the same kind of
 reading of the change to the partitions' reset at power-up. V4 supersedes the
 statement of U2 that the partitions enter reset on the same edge, which now
-holds for release only, and V10 supersedes the path statement of U10. Rows whose case holds say so and need no fix.
+holds for release only, and V10 supersedes the path statement of U10.
+Findings W1 to W10 come from the same kind of reading of the change to the
+result store's reset. Rows whose case holds say so and need no fix.
 Where reading did not settle a case, it was simulated on the top testbench with
 added checks and runs. Those review simulations are not project tests, and a
 row that rests on one alone says so.
@@ -368,4 +370,137 @@ row that rests on one alone says so.
        interface and the constraints' comment.
      - minor
      - Reworded.
+     - Reading
+   * - W1
+     - Core reset alone in mid-traffic, with a result written on the first
+       edge of the reset and the readout of lane 4 in progress. On that edge
+       the store still samples ``store_rst_n`` high and takes the write
+       (entry 69 held ``0x040000002d`` for one cycle), while the readout
+       engine, the schedulers and the partitions are reset. On the next edge
+       ``store_rst_n`` is low and all 128 entries return to their reset
+       values, so the write is discarded one edge later than before. After
+       release every lane is idle, ``STATUS`` reads 0 and the entries stay
+       at their reset values. This holds.
+     - none
+     - None needed in the RTL. The testbench still has no core reset during
+       a readout (U7).
+     - Review simulation only, not a project test. ``core_reset`` run on the
+       changed RTL.
+   * - W2
+     - AXI result read whose first core edge after the address handshake is
+       the first edge of a core reset. The entry is reset one edge later
+       than before, so the read returns the count from before the reset
+       (``0x2a``) where the unchanged RTL returned 0. It can also return a
+       result written on that edge (W1), which belongs to a lane in readout.
+       No sentence of the interface is broken, because the reset row gives
+       the outcome without its edge, but the documents do not say when the
+       results reach their reset values.
+     - minor
+     - The interface's core reset row states the edge.
+     - Review simulation on the changed and the unchanged RTL, not a project
+       test
+   * - W3
+     - First access after a core reset ends. The store's last reset edge is
+       the first edge at which the rest of the core logic is out of reset.
+       ``result_write`` is the register ``pattern_last``, reset with the core
+       logic, so it is low on that edge, and no start can lead to a write
+       before its clear (65 cycles) and readout are done. Result reads
+       handshaken from the last edge with the core logic in reset on return
+       the reset values, as before, because the entries hold them after that
+       edge and after the store's last reset edge alike. Starts at release
+       edges -6 to 5 behave as in U3. This holds.
+     - none
+     - None needed.
+     - ``core_reset`` run on the changed RTL (starts across the release,
+       results after reset). Review simulation of result reads whose first
+       core edge is the store's last reset edge and later.
+   * - W4
+     - Stop during capture. ``cap_stop``, the schedulers and the readout's
+       writes outside a reset are untouched. This holds.
+     - none
+     - None needed.
+     - ``stop`` run on the changed RTL
+   * - W5
+     - Readout during capture. The store's write and read paths outside a
+       reset are untouched. This holds.
+     - none
+     - None needed.
+     - ``all_lanes`` run on the changed RTL
+   * - W6
+     - Power-up with random register contents, and core reset pulses shorter
+       than one cycle and of 1, 2, 3 and 5 cycles. The synchronizer holds the
+       core logic in reset for at least its two release edges, so
+       ``store_rst_n`` is low after both of them and the store is reset on at
+       least two edges, the last one after the core logic's, whatever value
+       ``store_rst_n`` starts with. A random ``pattern_last`` may write one
+       entry on the first edge at power-up, which the next edge resets. In
+       every case all 128 entries were at their reset values after release,
+       with none unknown. This holds.
+     - none
+     - None needed. The sub-cycle pulse in traffic made the testbench report
+       ``lane_ready`` falling under a full stream on both the changed and the
+       unchanged RTL, because its ready check sees ``rst_n`` only at sample
+       points. The design is not at fault.
+     - ``tests/top_power_up.sh`` (8 of 8 seeds) and
+       ``tests/top_four_state.sh`` (9 of 9) on the changed RTL. Review
+       simulation of the pulses at power-up and in mid-readout, not a
+       project test.
+   * - W7
+     - Test mode and scan shift. The new register has no test-mode bypass,
+       so in test mode the store's reset follows the pin one edge late, while
+       the rest of the core logic and the partitions take the pin directly.
+       Nothing is worse. In shift the entries take scan data and their clock
+       gates pass the clock, so the shifted value of ``store_rst_n`` does not
+       matter. In capture the store's reset is a scan-controlled flop whose
+       D is the pin, which ATPG can set and observe. A pin pulse over one
+       edge reset the core logic on that edge and the store on the next,
+       with no assertion. The specification's test section no longer holds
+       as written.
+     - minor
+     - The specification's test section reworded.
+     - Review simulation in test mode only. The scan shift test was not run
+       on this RTL (it needs the top's netlists).
+   * - W8
+     - The assertion ``store_reset_write``. ``core_rst_n`` high with
+       ``store_rst_n`` low occurs only on the first edge after the core
+       logic's last reset edge, in functional and in test mode, and
+       ``pattern_last`` was reset on the edge before, so the assertion cannot
+       fail in a legal sequence. At power-up ``core_rst_n`` is low from time
+       0, so unknown values of the other two terms still pass. It catches
+       exactly the write that the store's late release would lose. A review
+       mutant that resets ``pattern_last`` to 1 fails it at the first release
+       (13 ns). It does not see the write taken on the store's late first
+       reset edge (W1), which the next edge discards. Synthesis reads the RTL
+       with ``--ignore-assertions``, so it is checked in RTL simulation only.
+       This holds.
+     - none
+     - None needed.
+     - Every project bench run on the changed RTL, ``tests/top_power_up.sh``,
+       and the review mutant, not a project test
+   * - W9
+     - Placement and timing of ``store_rst_n``. Synthesis keeps it apart from
+       the column stages' ``reset_n`` and ``core_active`` (one coarse
+       flip-flop more, 471 against 470). No placement script places it, so
+       its place beside the store rests on the placer, and the synchronizer
+       is moved to the middle channel only after placement. It now launches
+       the broadcast on the core tree beside entries that sit on deeper
+       gated branches, so hold at FF into the entries and their clock gate
+       enables has less wire than before. The 12.1 ps are not shown to be
+       recovered.
+     - minor
+     - The place stage puts the register at the centroid of the store's
+       entries (``place_store_reset`` in the top's interface placement
+       script). Setup into bit 18 and hold into the entries are judged on
+       the next top run.
+     - The next top run only. Review synthesis of the top's RTL with the
+       partitions as black boxes.
+   * - W10
+     - Stale text. The specification's test section says each reset pin
+       drives its resets directly, and the column stages section compares
+       the partitions only with the top's core logic as a whole. The
+       interface does not give the edge of the results' reset (W2). The
+       draft of the specification's readout and RTL freeze sections had one
+       wording slip and an endpoint count that mixed two reports.
+     - minor
+     - Reworded in the specification and the interface.
      - Reading

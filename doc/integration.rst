@@ -204,6 +204,9 @@ Resets
 are active low. A falling pin asserts the reset of its domain at once. The
 release is taken through a two-stage synchronizer on the clock of that
 domain. All other registers reset synchronously at their next clock edge.
+The partitions and the result registers take the core reset through a
+register stage, so they leave reset one core edge after the rest of the
+core logic.
 Both clocks must therefore run while a reset is held. The testbench holds
 each reset for at least four core cycles. The pins are constrained to reach
 their synchronizers within one period of the domain clock (1,250 ps for

@@ -451,7 +451,11 @@ accepts a transfer while the logic behind it is in reset.
      - Outcome
    * - Core reset alone
      - Every lane returns to idle with ``done`` and ``incomplete`` low and
-       its results at their reset values (empty, bin 0, count 0).
+       its results at their reset values (empty, bin 0, count 0). The
+       results enter and leave reset one core edge after the rest of the
+       core logic, so a result read whose first core edge after the address
+       handshake is the first edge of the reset returns the entry as it
+       stood before the reset, or a result written on that edge.
        ``lane_ready`` is low during the reset and until the partitions have
        left it, one core cycle after the top's own logic. Histogram contents are
        undefined until the next start clears them. The AXI configuration

@@ -182,7 +182,11 @@ lane's 128 summed words and reduces each pattern to:
   saturated at ``2^32 - 1``. A threshold of 16 counts every bin.
 
 The results are kept in core registers that AXI reads directly. A lane reports
-done only after its results are written. One readout engine serves the lanes
+done only after its results are written. The result registers take the core
+reset from a register of their own beside them, so they enter and leave reset
+one core edge after the rest of the core logic. The readout engine's write
+register is reset with the core logic, so no result is written on the
+store's last reset edge. One readout engine serves the lanes
 in turn, the lowest lane number first when several wait.
 
 The read select of the results is copied from the AXI address register into
@@ -232,8 +236,9 @@ A later change of the RTL needs a reason from a report, a review finding or a
 failing test, and its run record names it.
 
 The lane's RTL is unchanged since. The top's RTL was changed after the
-first routed top (V1), for the timing figures below, and once more for the
-partitions' reset at power-up. No port, partition budget or outline moves.
+first routed top (V1), for the timing figures below, once more for the
+partitions' reset at power-up, and once more for the result store's reset
+after V11. No port, partition budget or outline moves.
 
 .. list-table::
    :header-rows: 1
@@ -264,6 +269,13 @@ partitions' reset at power-up. No port, partition budget or outline moves.
        the first clock edge with a random reset pin. The partitions' own
        assertions failed at seeds 1 and 2 of the final netlist, and at 4 of
        8 seeds on the RTL
+   * - Result store's core reset registered beside the store
+     - The flow's final report of V11 (make signoff MS5), and sign-off run
+       S-v11 (functional mode, SS)
+     - -12.1 ps (TNS -40.0 ps) from the core reset synchronizer's second
+       stage in the middle channel to bit 18 of the result entries, around
+       the keep-out, on 5 endpoints in the flow's final report and 8 in
+       S-v11. V10 met setup on every endpoint (+10.3 ps in sign-off run S-top8).
 
 The port-register skew of S-top1 (249.7 ps in ``axi_clk`` and 80.8 ps in
 ``clk``) is not an RTL matter. Both registers over the limit are ends of the
@@ -386,8 +398,9 @@ partition one cycle after the readout engine issues it, and the word reaches
 the engine one cycle after the partition returns it. The interface gives the
 resulting timing of raw counter reads and of ``done``.
 
-The partitions enter reset with the top's own core logic and leave it one
-core cycle after. Their reset pin is the stage's register ANDed with the
+The partitions enter reset with the top's core logic and leave it one core
+cycle after. The result store leaves reset on the same edge as the
+partitions, and it enters reset one core cycle late (see Readout). Their reset pin is the stage's register ANDed with the
 synchronizer's output, because the register keeps its power-up value until
 the first clock edge while the synchronizer's clear acts at once. A capture scheduler can act on a start at the first edge after the
 top's core logic leaves reset, and its ``cap_clear`` is a register, so the
@@ -467,4 +480,6 @@ and the top has four of its own; lane ``i``'s chain ``c`` is on the top's
 cells behind a wrapper whose test enable is ``scan_en``, so they pass the
 clock in shift mode. In test mode each reset pin drives its resets directly,
 past the synchronizer and, for the partitions, past the column stage. The
+result store still takes the core reset through its reset register, so in
+test mode its reset follows the pin one edge late. That register and the
 column stages' registers are scan flops in the top's chains.

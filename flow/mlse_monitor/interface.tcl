@@ -191,3 +191,32 @@ proc place_read_registers {} {
   }
   return [llength [lsort -unique $cells]]
 }
+
+# The result store's reset register goes to the middle of the store's
+# entries, since its one input has a whole period to arrive from the
+# synchronizer in the middle channel while its fanout reaches 128 entries.
+proc place_store_reset {} {
+  set block [ord::get_db_block]
+  set xs {}
+  set ys {}
+  set register ""
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_result_store\.gen_entry\[} $name]} {
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    } elseif {[regexp {^store_rst_n} $name]} {
+      set register $inst
+    }
+  }
+  if {$register eq "" || ![llength $xs]} {
+    error "no reset register or entries of the result store"
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  place_beside $register $x $y
+  set dbu [$block getDbUnitsPerMicron]
+  return "[$register getName] at [format {%.1f %.1f} [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] um"
+}

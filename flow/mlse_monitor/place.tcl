@@ -79,6 +79,7 @@ set moved [place_interface_registers {^(cap_clear|cap_enable|cap_stop|rd_req)$} 
 puts "place: [llength $moved] registers placed beside their partition pins"
 puts "place: [place_column_registers [expr {2 * $dbu}]] column registers placed beside their partitions' pins"
 puts "place: [place_read_registers] cells of the result store's read path placed beside its first-level words"
+puts "place: result store's reset register [place_store_reset]"
 
 source $::env(FLOW_DIR)/mlse_monitor/scan_chains.tcl
 source $::env(FLOW_DIR)/mlse_monitor/fanout_tree.tcl

@@ -245,9 +245,27 @@ module mlse_monitor (
     .raw_data       (raw_data)
   );
 
+  // result store reset stage
+  // a register beside the result store carries the core reset into its 128
+  // entries, so that the broadcast to their enables and data starts in the
+  // band and not at the synchronizer in the middle channel. the store enters
+  // and leaves reset one core edge after the rest of the core logic. the
+  // readout engine writes no result on the first edge after release, because
+  // its write register was held at 0 through the reset.
+  logic store_rst_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    store_rst_n <= core_rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    store_reset_write: assert (!core_rst_n || store_rst_n || !result_write);
+  end
+
   mlse_result_store u_result_store (
     .clk           (clk),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (store_rst_n),
     .scan_en       (scan_en),
     .write_enable  (result_write),
     .write_lane    (result_lane),
