@@ -1,10 +1,12 @@
 Interface specification
 =======================
 
-This document gives what is seen at the ports and registers of the MLSE margin
-monitor, ``mlse_monitor``, and of its lane partition, ``mlse_lane``. The
-decoding itself is given in the specification (``doc/specification.rst``),
-whose section on capture and readout defines which events a capture counts.
+The MLSE margin monitor, ``mlse_monitor``, takes sample beats from eight
+lanes and is controlled and read through an AXI4-Lite slave with an
+interrupt.
+Its lane partition, ``mlse_lane``, is hardened once and placed eight times.
+The decoding is given in the MLSE margin monitor specification, and its
+section Capture and readout defines which events a capture counts.
 
 Clocks and resets
 -----------------
@@ -17,7 +19,7 @@ Clocks and resets
      - Description
    * - ``clk``
      - both
-     - Core clock, 1.25 ns. Every lane port and every partition port is on it.
+     - Core clock, 1.25 ns. All lane ports and partition ports are on it.
    * - ``s_axi_aclk``
      - top
      - AXI clock, 2.5 ns, divided by two from the core clock and rising with
@@ -26,18 +28,18 @@ Clocks and resets
      - both
      - Core reset, active low. At the top it is asynchronous and is released
        through a two-stage synchronizer on ``clk``. At the partition it is
-       the synchronizer's output ANDed with its copy registered in the stage
-       of the partition's column. A partition therefore enters reset with
-       the top's own core logic, at power-up before any clock edge, and
-       leaves it one core cycle after. A fall that reaches a partition after
-       an edge is taken by the stage's register on that edge, so the
-       partition enters reset at most one cycle late.
+       the synchronizer output ANDed with its copy registered in the stage
+       of the partition column. A partition therefore enters reset with the
+       core logic of the top, at power-up before any clock edge, and leaves
+       it one core cycle after. A fall that reaches a partition after an
+       edge is taken by the stage register on that edge, and the partition
+       then enters reset at most one cycle late.
    * - ``s_axi_aresetn``
      - top
      - AXI reset, active low, asynchronous, released through a two-stage
        synchronizer on ``s_axi_aclk``.
 
-Every register resets synchronously except the synchronizer stages. In
+All registers reset synchronously except the synchronizer stages. In
 ``shift`` mode both clock ports carry a 100 MHz scan clock.
 
 Top-level ports
@@ -94,8 +96,8 @@ Top-level ports
    * - ``scan_in``, ``scan_out``
      - 36, 36
      - in, out
-     - Scan chains: 0 to 3 are the top's own, ``4 + 4i + c`` is chain ``c``
-       of lane ``i``
+     - Scan chains. Chains 0 to 3 belong to the top, and chain
+       ``4 + 4i + c`` is chain ``c`` of lane ``i``.
 
 A beat is accepted on lane ``i`` at a rising edge of ``clk`` where
 ``lane_valid[i]`` and ``lane_ready[i]`` are both high. ``lane_ready`` is low
@@ -104,10 +106,10 @@ would overwrite a beat that its engine has not read. With four engines and
 ``lane_valid`` high in every cycle, ``lane_ready`` stays high.
 
 ``lane_ready`` falls as soon as ``rst_n`` falls. After ``rst_n`` rises it
-stays low until the partition has left reset, which is at the earliest after
-the fourth rising edge of ``clk`` at which ``rst_n`` is high: two edges for
-the synchronizer, one for the column stage and one for the partition's ready
-register.
+stays low until the partition has left reset. This is at the earliest after
+the fourth rising edge of ``clk`` at which ``rst_n`` is high. Two of these
+edges are taken by the synchronizer, one by the column stage and one by the
+ready register of the partition.
 
 Lane partition ports
 --------------------
@@ -140,8 +142,8 @@ Lane partition ports
    * - ``cap_clear``
      - 1
      - in
-     - One-cycle pulse: load ``cfg_ref`` and ``cfg_bin_shift`` into the
-       partition's copy and clear the histograms
+     - One-cycle pulse that loads ``cfg_ref`` and ``cfg_bin_shift`` into
+       the copy in the partition and clears the histograms
    * - ``cap_enable``
      - 1
      - in
@@ -149,7 +151,8 @@ Lane partition ports
    * - ``cap_stop``
      - 1
      - in
-     - One-cycle pulse: discard unwritten events and restart segment phase
+     - One-cycle pulse that discards unwritten events and restarts segment
+       phase
    * - ``cap_idle``
      - 1
      - out
@@ -161,8 +164,8 @@ Lane partition ports
    * - ``rd_valid``, ``rd_data``
      - 1, 68
      - out
-     - Summed word: bits 33 to 0 are the sum of the even counters, bits 67
-       to 34 that of the odd counters, over all engines
+     - Summed word over all engines. Bits 33 to 0 are the sum of the even
+       counters, and bits 67 to 34 that of the odd counters.
    * - ``scan_en``, ``test_mode``
      - 1, 1
      - in
@@ -172,7 +175,8 @@ Lane partition ports
      - in, out
      - Scan chains
 
-``NUM_ENGINES`` is the partition's only parameter (default 4, legal 3 to 6).
+``NUM_ENGINES`` is the only parameter of the partition (default 4, legal 3
+to 6).
 The top instantiates the partition with its default.
 
 Partition timing
@@ -187,20 +191,22 @@ Partition timing
    * - Read latency
      - 4
      - ``rd_valid`` and ``rd_data`` are valid exactly 4 cycles after the
-       cycle in which ``rd_req`` is high; a request can be made every cycle
+       cycle in which ``rd_req`` is high. A request can be made in every
+       cycle.
    * - Clear
      - 65
      - ``cap_idle`` is low for 65 cycles from the cycle after ``cap_clear``
    * - Counted segment
      - see rule
-     - ``cap_idle`` is low from the cycle after a counted segment's first beat
-       is accepted until its last counter write
+     - ``cap_idle`` is low from the cycle after the first beat of a counted
+       segment is accepted until its last counter write
    * - Update latency
      - 4
-     - from the cycle in which an event leaves the survivor to its counter
+     - From the cycle in which an event leaves the survivor to its counter
        write (the requirement is at most 6)
 
-``cap_enable`` is sampled at the edge that accepts a segment's first beat. A
+``cap_enable`` is sampled at the edge that accepts the first beat of a
+segment. A
 beat accepted on the edge that samples ``cap_clear`` counts as accepted before
 the capture started. ``cap_clear`` is legal only while ``cap_idle`` is high and
 ``cap_enable`` is low. ``rd_req`` is legal only while ``cap_idle`` is high and
@@ -210,23 +216,23 @@ unspecified data.
 ``cap_stop`` may come at any time and acts on the edge that samples it. A beat
 accepted on that edge is discarded, and segment 0 begins with the next
 accepted beat. A clear in progress is abandoned (a write already issued
-completes). Counter writes up to and including that edge complete, and every
-later one is discarded. ``cap_idle`` is high in the cycle after the stop.
+completes). Counter writes up to and including that edge complete, and all
+later ones are discarded. ``cap_idle`` is high in the cycle after the stop.
 
-``smp_ready`` is a register output, so no path runs from a partition input to
-``smp_ready``. It is low after every edge that samples ``rst_n`` low and high
-after the first edge that samples it high again. The top masks it with the
-output of the core reset synchronizer, which falls with the top's ``rst_n``
-at least one edge before ``smp_ready`` does, so ``lane_ready`` is low in every cycle
-in which the core domain is in reset. Otherwise ``smp_ready`` falls only while
-the next beat would overwrite a beat that an engine, the warm-up or the
-look-ahead has not read.
+``smp_ready`` is a register output, and therefore no path runs from a
+partition input to ``smp_ready``. It is low after every edge that samples
+``rst_n`` low and high after the first edge that samples it high again. The
+top masks it with the output of the core reset synchronizer, which falls with
+the ``rst_n`` of the top at least one edge before ``smp_ready`` does.
+``lane_ready`` is therefore low in all cycles in which the core domain is in
+reset. Otherwise ``smp_ready`` falls only while the next beat would overwrite
+a beat that an engine, the warm-up or the look-ahead has not read.
 
-The top reaches each partition's ``rd_req`` and ``rd_addr``, and takes its
+The top reaches ``rd_req`` and ``rd_addr`` of each partition, and takes its
 ``rd_valid`` and ``rd_data``, through the registers of the stage of its
-column. The partition's ``rst_n`` is that stage's reset register ANDed with
-the synchronizer's output. The partition timing above holds at the
-partition's pins.
+column. The ``rst_n`` of the partition is the reset register of that stage
+ANDed with the synchronizer output. The partition timing above holds at the
+partition pins.
 
 Capture timing at full rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -234,9 +240,9 @@ Capture timing at full rate
 With a beat accepted in every cycle and four engines, the timing of a segment
 is fixed. Cycle ``c`` ends with the edge at which its event takes effect (a
 beat accepted, an event leaving the survivor, a counter written), and cycles
-count from the acceptance of the segment's first beat (cycle 0). The events of
-steps 0 to 53 leave in cycles 28 to 81 and those of steps 54 to 63 in cycles 82
-to 91, and each is written 4 cycles after it leaves.
+count from the acceptance of the first beat of the segment (cycle 0). Each
+event is written one update latency (see Partition timing) after it leaves
+the survivor.
 
 .. list-table::
    :header-rows: 1
@@ -247,19 +253,19 @@ to 91, and each is written 4 cycles after it leaves.
      - 15
    * - Third beat of the next segment accepted
      - 18
-   * - First event leaves the survivor
-     - 28
-   * - Last event leaves the survivor
-     - 91
+   * - Events of steps 0 to 53 leave the survivor
+     - 28 to 81
+   * - Events of steps 54 to 63 leave the survivor
+     - 82 to 91
    * - Last counter write
      - 95
    * - ``cap_idle`` high, if this was the last counted segment
      - 96
 
-The last event therefore leaves the survivor 76 cycles after the segment's
-last beat and 73 cycles after the third beat of the next segment. With gaps
-in valid these depths grow by the gaps, and a segment's drain waits for the
-third beat of the next segment.
+The last event therefore leaves the survivor 76 cycles after the last beat
+of the segment and 73 cycles after the third beat of the next segment. With
+gaps in valid these depths grow by the gaps, and the drain of a segment waits
+for the third beat of the next segment.
 
 The summed counters of the read port are 34 bits wide. With five or six
 engines a sum above ``2^34 - 1`` wraps.
@@ -267,10 +273,10 @@ engines a sum above ``2^34 - 1`` wraps.
 Register map
 ------------
 
-Byte addresses in the 16-bit AXI space. Every register is 32 bits wide and
-only full-word accesses are defined; ``s_axi_wstrb`` selects the bytes of the
-configuration registers that a write changes, and a write to ``CONTROL`` acts
-only with all four strobes set.
+Addresses are byte addresses in the 16-bit AXI space. All registers are 32
+bits wide, and only full-word accesses are defined. ``s_axi_wstrb`` selects
+the bytes that a write changes in every writable register except
+``CONTROL``. A write to ``CONTROL`` acts only with all four strobes set.
 
 .. list-table::
    :header-rows: 1
@@ -282,95 +288,95 @@ only with all four strobes set.
    * - ``0x0000``
      - ``CONTROL``
      - W
-     - bits 7 to 0: start lane ``i``; bits 15 to 8: stop lane ``i``. Reads
-       return 0.
+     - Bits 7 to 0 start lane ``i``, and bits 15 to 8 stop lane ``i``.
+       Reads return 0.
    * - ``0x0004``
      - ``STATUS``
      - R
-     - bits 7 to 0: busy; bits 15 to 8: done; bits 23 to 16: incomplete;
-       bit 24: core domain in reset
+     - Busy in bits 7 to 0, done in bits 15 to 8, incomplete in bits 23 to
+       16, and core domain in reset in bit 24
    * - ``0x0008``
      - ``IRQ_ENABLE``
      - RW
-     - bits 7 to 0, reset 0
+     - Bits 7 to 0, reset 0
    * - ``0x000C``
      - ``IRQ_STATUS``
      - RW1C
-     - bits 7 to 0: set when done of lane ``i`` rises, cleared by writing 1
+     - Bits 7 to 0, set when done of lane ``i`` rises and cleared by
+       writing 1
    * - ``0x0100 + 0x20 i``
      - ``REF0`` of lane ``i``
      - RW
-     - reference levels of pairs 0 to 3 in bits 6:0, 14:8, 22:16 and 30:24
+     - Reference levels of pairs 0 to 3 in bits 6:0, 14:8, 22:16 and 30:24
    * - ``0x0104 + 0x20 i``
      - ``REF1``
      - RW
-     - pairs 4 to 7, as ``REF0``
+     - Pairs 4 to 7, as ``REF0``
    * - ``0x0108 + 0x20 i``
      - ``REF2``
      - RW
-     - pairs 8 to 11
+     - Pairs 8 to 11
    * - ``0x010C + 0x20 i``
      - ``REF3``
      - RW
-     - pairs 12 to 15
+     - Pairs 12 to 15
    * - ``0x0110 + 0x20 i``
      - ``BINNING``
      - RW
-     - bits 2 to 0: bin shift; bits 12 to 8: threshold bin (0 to 16; larger
-       values count as 16)
+     - Bin shift in bits 2 to 0, and threshold bin (0 to 16) in bits
+       12 to 8
    * - ``0x0114 + 0x20 i``
      - ``DWELL``
      - RW
-     - window length in core cycles
+     - Window length in core cycles
    * - ``0x1000 + 0x100 i + 8 p``
      - ``RESULT_BIN`` of lane ``i``, pattern ``p``
      - R
-     - bits 3 to 0: lowest occupied bin (0 when empty); bit 8: empty
+     - Lowest occupied bin in bits 3 to 0 (0 when empty), and the empty
+       flag in bit 8
    * - ``0x1004 + 0x100 i + 8 p``
      - ``RESULT_COUNT``
      - R
-     - count below the threshold bin, saturated at ``2^32 - 1``
+     - Count below the threshold bin, saturated at ``2^32 - 1``
    * - ``0x8000 + 0x800 i + 8 n``
      - ``RAW_LOW`` of lane ``i``, counter ``n``
      - R
-     - bits 31 to 0 of counter ``n`` summed over the engines
+     - Bits 31 to 0 of counter ``n`` summed over the engines
    * - ``0x8004 + 0x800 i + 8 n``
      - ``RAW_HIGH``
      - R
-     - bits 1 to 0: bits 33 and 32 of that sum
+     - Bits 33 and 32 of that sum, in bits 1 to 0
 
 Unused fields read as 0. An access to any other address, an unaligned
 address, and a write to a read-only register return ``SLVERR`` (``2'b10``),
-and such reads return 0. Configuration registers reset to 0. The byte strobes
-apply to every writable register except ``CONTROL``. The threshold is kept as
-written, and any value from 16 to 31 counts every bin.
+and such reads return 0. Configuration registers reset to 0. The threshold is
+kept as written, and any value from 16 to 31 counts all bins.
 
 Lane status
 ~~~~~~~~~~~
 
 Each lane is idle, capturing (clear, window and drain), in readout, or done.
 ``busy`` is high while capturing or in readout. ``done`` rises when the
-lane's results are written and stays high until the next start or a core
+results of the lane are written and stays high until the next start or a core
 reset. ``incomplete`` is set with ``done`` when the capture was stopped, and
 cleared by the next start.
 
 Commands
 ~~~~~~~~
 
-A write of ``CONTROL`` with start bit ``i`` set:
-
-- is answered ``SLVERR`` and does nothing when lane ``i`` is busy, when the
-  same write also sets stop bit ``i``, or while the core domain is in reset;
-- otherwise copies the dwell time and the threshold bin of lane ``i`` into the
-  core domain, has the partition copy its reference levels and bin shift, and
-  starts the capture. ``done`` and ``incomplete`` of the lane fall.
+A write of ``CONTROL`` with start bit ``i`` set is answered ``SLVERR`` and
+does nothing when lane ``i`` is busy, when the same write also sets stop bit
+``i``, or while the core domain is in reset. Otherwise the write copies the
+dwell time and the threshold bin of lane ``i`` into the core domain, has the
+partition copy its reference levels and bin shift, and starts the capture.
+``done`` and ``incomplete`` of the lane then fall.
 
 A write with several start bits starts each of those lanes if none of them is
 refused, and otherwise answers ``SLVERR`` and does nothing, stop bits
 included. A write with only stop bits is answered ``OKAY``, also while the
 core domain is in reset, where it has no effect. A lane that waits for the
-readout engine counts as in readout. A stop bit for a
-capturing lane ends the capture as described in the specification and sets
+readout engine counts as in readout. A stop bit for a capturing lane ends
+the capture as described in the specification (Capture and readout) and sets
 ``incomplete`` with ``done``. A stop for a lane that is idle, in readout or
 done has no effect. A stop that the core sees in the same cycle as the drain
 of the last counted segment ends is taken, and the result is marked
@@ -382,15 +388,17 @@ Command timing
 Cycles are core cycles, counted from the edge that completes both the address
 and the data handshake of the ``CONTROL`` write (edge 0). The partition samples
 ``cap_clear`` at edge 4 and copies its configuration there. The window then
-covers the beats accepted at edges 71 to ``70 + DWELL``: a segment whose first
-beat is accepted at one of these edges is counted if the rule of the
-specification allows it, and a dwell of 0 counts nothing. ``done`` rises 139 cycles after the first edge
-at which the drained lane shows ``cap_idle`` high (one grant cycle, 128
-reads, the partition's read latency and the column stage's two registers, and
-the reduction pipeline), plus 139 cycles for each lane that the readout engine
-serves first. The results are written before
-``done`` rises. ``done`` is held for at least two core cycles, so the AXI
-side sees every rise even when the lane is started again at once.
+covers the beats accepted at edges 71 to ``70 + DWELL``. A segment whose
+first beat is accepted at one of these edges is counted if the rule of the
+specification (Counted segments) allows it, and a dwell of 0 counts nothing.
+
+``done`` rises 139 cycles after the first edge at which the drained lane
+shows ``cap_idle`` high. This time covers one grant cycle, 128 reads, the
+read latency of the partition, the two registers of the column stage, and
+the reduction pipeline. Each lane that the readout engine serves first adds
+another 139 cycles. The results are written before ``done`` rises. ``done``
+is held for at least two core cycles, so that the AXI side sees every rise
+even when the lane is started again at once.
 
 Raw counter reads
 ~~~~~~~~~~~~~~~~~
@@ -433,10 +441,10 @@ performed first, so the read returns the value that the write leaves.
      - 7, longer while the readout engine reads another lane, and never
        more than 64
 
-Results and ``STATUS`` are core-domain state that AXI reads directly; a read
-of a lane's results while it is capturing or in readout returns unspecified
-data. A result read returns the entry as it stands after the first core edge
-that follows the address handshake.
+Results and ``STATUS`` are core-domain state that AXI reads directly. A read
+of the results of a lane while it is capturing or in readout returns
+unspecified data. A result read returns the entry as it stands after the first
+core edge that follows the address handshake.
 
 Resets of one domain
 --------------------
@@ -457,8 +465,8 @@ accepts a transfer while the logic behind it is in reset.
        handshake is the first edge of the reset returns the entry as it
        stood before the reset, or a result written on that edge.
        ``lane_ready`` is low during the reset and until the partitions have
-       left it, one core cycle after the top's own logic. Histogram contents are
-       undefined until the next start clears them. The AXI configuration
+       left it (see Clocks and resets). Histogram contents are undefined until
+       the next start clears them. The AXI configuration
        is kept. An AXI access that waits on the core ends with ``SLVERR``.
        ``IRQ_STATUS`` keeps its bits, and the fall of ``done`` sets none.
    * - AXI reset alone
@@ -467,7 +475,7 @@ accepts a transfer while the logic behind it is in reset.
        Running captures and readouts go on with their copies and finish
        normally, and a lane that is already done raises no new interrupt.
        A raw read in flight is cancelled, and no response from before the
-       reset is ever returned; the first access after the reset is served
+       reset is ever returned. The first access after the reset is served
        normally.
    * - Access in the first cycle after a reset
      - Served normally, with the ready outputs possibly low for a bounded
@@ -485,11 +493,12 @@ Conflicts
    * - Requests that meet
      - Outcome
    * - Update read and update write of one macro word on one edge
-     - Never issued: the update pipeline forwards the in-flight word
+     - Never issued, because the update pipeline forwards the in-flight
+       word
    * - Two updates of one engine to neighbouring counters of one word
-     - Both counted; each writes only its own half
+     - Both counted. Each writes only its own half.
    * - Readout engine and a raw read on one partition read port
-     - Cannot meet: raw reads are refused while a lane is busy
+     - Cannot meet, because raw reads are refused while a lane is busy
    * - AXI read and write in one cycle
      - Write first
    * - Start while busy, in readout, or in core reset
