@@ -492,8 +492,10 @@ row that rests on one alone says so.
        entries (``place_store_reset`` in the top's interface placement
        script). Setup into bit 18 and hold into the entries are judged on
        the next top run.
-     - The next top run only. Review synthesis of the top's RTL with the
-       partitions as black boxes.
+     - V12 (make signoff MS6): the register stood at the centroid of the
+       entries, the ECO stage's third round clocked it 58.5 ps earlier, and
+       setup and hold met (+6.2 ps and +6.0 ps in S-top9). Review synthesis
+       of the top's RTL with the partitions as black boxes.
    * - W10
      - Stale text. The specification's test section says each reset pin
        drives its resets directly, and the column stages section compares
