@@ -5,9 +5,9 @@ The MLSE margin monitor is delivered as one hardened top level,
 ``mlse_monitor``, that contains eight placements of the lane partition
 ``mlse_lane``. The chip places the top as a hard block of
 803.58 x 267.86 um and connects its signal pins, its supply straps and its
-bumps. The figures below come from the final layout V10 of the top and the
-partition built with it in ``make signoff`` MS2 to MS4 (commits 78a9264 to
-92db40b), unless a row names another run.
+bumps. The figures below come from the final layout V12 of the top and the
+partition built with it in ``make signoff`` MS6 (commit e66e86a), unless a
+row names another run.
 
 Outline and partitions
 ----------------------
@@ -120,18 +120,18 @@ because their drops add.
    * - ``mlse_lane``
      - 1%
      - 0.966% on ``VDD``, 0.936% on ``VSS``
-     - S13
+     - S17
    * - ``mlse_monitor``, project drop check, 80.6 mW of each partition
        drawn at its fed crossings
      - 2%
-     - 0.64% on ``VDD``, 0.59% on ``VSS``
-     - ``make top-check-drop`` on V10 in MS4
+     - 0.55% on ``VDD``, 0.64% on ``VSS``
+     - ``make top-check-drop`` on V12 in MS6
    * - ``mlse_monitor``, sign-off model, each partition joined at one
        node
      - 2%
      - 2.61% on ``VDD``, 2.52% on ``VSS`` (open, a row of the sign-off
        command)
-     - S-top8 on V10
+     - S-top9 on V12
 
 Clocks
 ------
@@ -148,7 +148,7 @@ Both pins expect an ideal clock edge. The insertion delay inside the block
 runs from the pin to the registers. The clock pins of the partitions are
 balanced 40 ps after the mean arrival at the core registers of the top at SS.
 The ECO stage moves single partitions and registers from there. The table
-gives the arrivals of V10, extracted after the ECO stage (``vt_balance.txt``
+gives the arrivals of V12, extracted after the ECO stage (``vt_balance.txt``
 in the flow reports).
 
 .. list-table::
@@ -159,18 +159,18 @@ in the flow reports).
      - Mean arrival at SS (ps)
      - Mean arrival at FF (ps)
    * - ``clk``
-     - 5,539 core registers of the top (657.0 to 1,054.5 ps at SS)
-     - 851.9
-     - 496.2
+     - 5,540 core registers of the top (734.2 to 1,033.4 ps at SS)
+     - 795.8
+     - 441.0
    * - ``clk``
      - registers of the eight partitions, with 352.6 ps (SS) and 224.8 ps
        (FF) inside the partition from its timing view
-     - 870.9 to 928.5
-     - 494.4 to 544.7
+     - 823.2 to 946.4
+     - 489.4 to 544.4
    * - ``axi_clk``
      - 1,384 AXI registers
-     - 829.0
-     - 442.2
+     - 816.5
+     - 439.1
 
 The port budgets count from the mean clock arrival at the registers of the
 block, which the written SDC names as the reference pin of each delay. A lane
@@ -231,9 +231,9 @@ The block has 36 scan chains on ``scan_in`` and ``scan_out``. Chains 0 to 3
 belong to the top. Chain ``4 + 4i + c`` runs through chain ``c`` of lane
 ``i``. ``scan_en`` is the shift enable and the test enable of the clock
 gates. Each scan flop has an inverted output, and a chain therefore inverts
-once for each flop. The final netlist of V10 contains 66,967 scan flops, with
+once for each flop. The final netlist of V12 contains 66,968 scan flops, with
 1,382 on chain 0 and 1,867 on chain 35. These counts come from
-``tests/scan_shift.sh`` in MS4, which flushed all chains of the placed and
+``tests/scan_shift.sh`` in MS6, which flushed all chains of the placed and
 the final netlist.
 
 Views
@@ -289,8 +289,8 @@ Checks of the abstracts
 database. It checks the outline and the name, direction and shapes of each
 pin. It also checks the supply pins against the M5 straps and each routed
 shape against the LEF obstructions, and it checks that no layer above M5 is
-blocked. The check passes on the partition of MS2 (``make check-lane-lef``
-in MS4). The 234 signal pins and the 38 straps of each supply match, and all
+blocked. The check passes on the partition of MS6 (``make check-lane-lef``
+in MS6). The 234 signal pins and the 38 straps of each supply match, and all
 shapes on M1 to M5 lie inside the obstructions.
 
 ``make check-abstract`` times the routed top twice in the functional mode.
@@ -312,12 +312,10 @@ had a fast edge of 60 ps before, which read single pins of ``u_lane3`` up to
 4.3 ps better than flat timing. The views must be characterized again for a
 top whose tree gives the clock pin of a partition a slew outside this range.
 
-The table gives the check of the MS3 partition, characterized with the views
-script of commit a4bae53, against the hand-off of V10. It was a trial run of
-``scripts/check_abstract_timing.sh``, recorded in
-``runs/top_twelfth_pass.rst``. All classes pass, and no pin reads better in
-the view than flat. The check has not yet run in a ``make signoff`` with
-these views.
+The table gives the check of the partition's views of MS6 against the
+hand-off of V12, run by ``scripts/check_abstract_timing.sh`` in ``make
+signoff`` MS6. All classes pass, and no pin reads better in the view than
+flat.
 
 .. list-table::
    :header-rows: 1
@@ -329,54 +327,54 @@ these views.
      - View worse than flat by at least (ps)
    * - Sample inputs
      - SS
-     - 6.9, 9.7
-     - 45.7, 54.1
-     - 2.8 (``u_lane3/smp_data[2]`` setup)
+     - 16.6, 23.7
+     - 50.5, 58.5
+     - 2.8 (``u_lane3/smp_data[3]`` setup)
    * - Sample inputs
      - FF
-     - 235.9, 238.2
-     - 51.7, 59.0
-     - 2.2 (``u_lane3/smp_data[2]`` setup)
+     - 272.2, 277.2
+     - 27.0, 34.7
+     - 2.2 (``u_lane3/smp_data[1]`` setup)
    * - Sample ready
      - SS
-     - 337.5, 347.1
-     - 217.4, 225.3
+     - 311.7, 326.1
+     - 210.5, 218.5
      - 2.8 (``u_lane3/smp_ready`` hold)
    * - Sample ready
      - FF
-     - 553.1, 559.3
-     - 90.7, 96.0
+     - 545.4, 555.1
+     - 119.7, 125.2
      - 2.2 (``u_lane3/smp_ready`` hold)
    * - Configuration and capture inputs
      - SS
-     - 65.4, 71.8
-     - 78.3, 87.5
-     - 2.6 (``u_lane3/cfg_ref[5]`` setup)
+     - 69.9, 76.2
+     - 73.1, 84.8
+     - 2.8 (``u_lane3/cfg_ref[20]`` setup)
    * - Configuration and capture inputs
      - FF
-     - 533.4, 539.1
-     - 30.5, 36.2
-     - 2.1 (``u_lane3/cfg_ref[47]`` setup)
+     - 516.9, 522.5
+     - 27.0, 34.6
+     - 2.2 (``u_lane3/cfg_ref[27]`` setup)
    * - Readout outputs
      - SS
-     - 26.6, 36.9
-     - 37.7, 45.3
+     - 84.2, 92.5
+     - 57.7, 65.5
      - 1.8 (``u_lane3/rd_data[11]`` hold)
    * - Readout outputs
      - FF
-     - 475.3, 481.9
-     - 20.6, 25.9
+     - 499.6, 505.2
+     - 28.5, 30.8
      - 1.7 (``u_lane3/rd_data[11]`` hold)
    * - Reset
      - SS
-     - 267.0, 271.3
-     - 202.3, 212.0
-     - 2.8 (``u_lane3/rst_n`` setup)
+     - 226.6, 229.5
+     - 193.8, 203.2
+     - 2.9 (``u_lane3/rst_n`` setup)
    * - Reset
      - FF
-     - 694.3, 697.6
-     - 88.2, 94.5
-     - 2.3 (``u_lane3/rst_n`` setup)
+     - 709.5, 711.7
+     - 80.3, 88.4
+     - 2.2 (``u_lane3/rst_n`` setup)
 
 Estimates
 ---------

@@ -126,7 +126,6 @@ Open:
 - two margins on V12 are thin: the core reset synchronizer's port-register
   skew in `clk` (62.497 ps against 62.5 ps) and the worst slew (317.6 ps
   against 320 ps);
-- the integration notes still give V10's clock arrivals and drop figures;
 - the reference model's check of a 1+0.9D target whose rounding gives two
   symbol pairs the same level (`signoff/pending`).
 
