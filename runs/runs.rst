@@ -1235,6 +1235,26 @@ area over the core.
      - 0
      - clean in its windows (438 of 2,187)
      - as R13
+   * - S-rel5 (lane)
+     - e66e86a
+     - ``mlse_lane``
+     - release run of the sign-off command on MS6's partition, four jobs: SIGNOFF FAIL on the mutant row alone (25 of 30, two survivors proved equivalent); every other check passes (28)
+     - +49.9
+     - 0
+     - +8.7
+     - 0
+     - clean in its windows
+     - 18,317 (die)
+   * - S-rel-top1 (top)
+     - e66e86a
+     - ``mlse_monitor``
+     - release run of the sign-off command on V12, seven jobs, beside S-rel5: SIGNOFF FAIL on ir and lvs (the command's own open rows) and on levels (S-rel5 failed); the other 27 checks pass
+     - +6.2
+     - 0
+     - +6.0
+     - 0
+     - clean in its windows (438 of 2,187)
+     - as R13
 
 Synthesis cell counts against the requirements' estimates: the lane 47,148
 against 26,000 (commit 9550848), the top's own logic 17,771 against 14,000

@@ -148,3 +148,28 @@ chains on the placed and final netlists (72 of 72). SLVT is 5.2% of the
 top's instances, and no netlist of 159 files names the withdrawn macro.
 Excerpts: ``runs/mlse_monitor/signoff_ms6.txt`` and
 ``runs/mlse_lane/signoff_ms6.txt``.
+
+Release runs
+------------
+
+Both release runs ran on MS6's layouts at commit e66e86a, side by side
+after ``make signoff`` ended, with ``--release``:
+
+- S-rel5, the partition, four jobs: SIGNOFF FAIL on the mutant row alone
+  (25 of 30, two survivors proved equivalent), 28 checks pass. As S-rel3
+  and S-rel4 showed, the command's bounded proof decides the third
+  equivalent survivor in some runs and not in others, and a release run
+  admits no open row.
+- S-rel-top1, the top, seven jobs: SIGNOFF FAIL on ir and lvs (the two open
+  rows, with S-top9's figures) and on levels, which reads S-rel5's verdict.
+  The other 27 checks pass, DRC included.
+
+What is left
+------------
+
+- The command's own rows at the top: static drop and n-well taps. They hold
+  the top at SIGNOFF OPEN and fail its release run.
+- The partition's mutant row, which fails its release run in some runs.
+- Release 1.0, which waits for both.
+- Two thin margins on V12: port-register skew in ``clk`` (62.497 ps against
+  62.5 ps) and the worst slew (317.6 ps against 320 ps).

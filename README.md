@@ -30,8 +30,10 @@ passed):
   the partition's views pass the check against flat timing in all 10
   classes, and the scan shift flushes every chain of both final netlists.
 
-Release 1.0 is not tagged: a release run of the sign-off command admits no
-open row, so the top cannot pass one while the two rows stand.
+Release 1.0 is not tagged. The release runs of the sign-off command on
+MS6's layouts read SIGNOFF FAIL: the partition's S-rel5 on its mutant row
+alone (25 of 30), and the top's S-rel-top1 on the two open rows and on the
+levels check, which reads S-rel5. A release run admits no open row.
 
 ## Targets and results
 
