@@ -218,6 +218,19 @@ proc arrival {iterm} {
   return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
 }
 
+# The worst setup slack at a register's data inputs, in ps.
+proc input_setup_slack {cell} {
+  set input_slack 1e30
+  foreach data [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $data name] eq "CLK"} continue
+    set data_slack [get_property $data slack_max]
+    if {[string is double -strict $data_slack] && $data_slack < $input_slack} {
+      set input_slack $data_slack
+    }
+  }
+  return $input_slack
+}
+
 # The first three rounds move clock arrivals; the fourth leaves the tree.
 set added 0
 set port_index 0
@@ -264,10 +277,12 @@ if {$eco_round < 4} {
     set limit [expr {0.05 * [get_property [get_clocks $clock] period]}]
     set arrivals [dict create]
     set clock_pins [dict create]
+    set sta_clock_pins [dict create]
     foreach pin [register_clock_pins $clock] {
       set name [get_full_name [get_cells -of_objects $pin]]
       dict set arrivals $name [get_property $pin arrival_max_rise]
       dict set clock_pins $name [sta::sta_to_db_pin $pin]
+      dict set sta_clock_pins $name $pin
     }
     set mean [mean [dict values $arrivals]]
     dict for {name -} $port_registers {
@@ -286,6 +301,22 @@ if {$eco_round < 4} {
         lappend skew_nets {*}$nets
         puts $file [format "%s: port register %s %.1f ps after the mean, %d of %d skew buffers skipped" \
           $clock $name [expr {-$early}] $skipped $count]
+        # One that no skew buffer delays is late on the tree itself, and
+        # moves up that tree as far as its inputs allow. The core reset
+        # synchronizer's output stage stood 65.3 ps after the mean in MS6's
+        # last round, with no skew buffer to skip, and S-top9 read it at
+        # 62.497 ps against 62.5 ps.
+        if {$skipped == 0} {
+          set sta_pin [dict get $sta_clock_pins $name]
+          set input_slack [input_setup_slack [get_cells -of_objects $sta_pin]]
+          set allowed [expr {min($input_slack - 10.0, -$early + 0.3 * $limit)}]
+          if {$allowed >= 10.0} {
+            lassign [advance_clock $sta_pin [expr {-$early - 0.3 * $limit}] $allowed] gain nets
+            lappend skew_nets {*}$nets
+            puts $file [format "%s: port register %s clocked %.1f ps earlier along its tree, inputs at %.1f ps" \
+              $clock $name $gain $input_slack]
+          }
+        }
       }
     }
   }
@@ -420,14 +451,7 @@ proc advance_launching {} {
   set moved 0
   dict for {name candidate} $candidates {
     lassign $candidate cell clock_pin slack
-    set input_slack 1e30
-    foreach data [get_pins -of_objects $cell -filter "direction == input"] {
-      if {[get_property $data name] eq "CLK"} continue
-      set data_slack [get_property $data slack_max]
-      if {[string is double -strict $data_slack] && $data_slack < $input_slack} {
-        set input_slack $data_slack
-      }
-    }
+    set input_slack [input_setup_slack $cell]
     set allowed [expr {$input_slack - 10.0}]
     if {$allowed < 10.0} continue
     lassign [advance_clock $clock_pin [expr {10.0 - $slack}] $allowed] gain changed
@@ -451,8 +475,9 @@ close $file
 
 # The fourth round's slew repair. Each pin over the margin on the extracted
 # parasitics at the slow corner has its net's driver given the next larger
-# size of its own function and threshold, until every such pin is under the
-# margin or its driver has no larger size. The wires stay where they are, so
+# size of its own function and threshold, or at its largest size the next
+# faster threshold, until every such pin is under the margin or its driver
+# has neither. The wires stay where they are, so
 # the extracted load is still the load; repair_design, tried first on V10,
 # buffered 13 nets instead, and two of its new nets routed to 356.3 ps and
 # 327.6 ps at SS. Returns the number of resized drivers and of pins left.
@@ -481,6 +506,21 @@ proc larger_masters {master} {
     }
   }
   return [lmap size [lsort -integer -index 0 $sizes] {lindex $size 1}]
+}
+
+# The same cell at the next faster threshold, for a driver that has no
+# larger size: place7605 reached BUFx24_ASAP7_75t_L in MS6's fourth round
+# and its load wire11726/A stayed at 317.6 ps against 320 ps in S-top9.
+proc faster_master {master} {
+  if {![regexp {^(.+)_ASAP7_75t_(L|R)$} $master -> cell vt]} {
+    return {}
+  }
+  set next [dict get {R L L SL} $vt]
+  if {![llength [get_lib_cells -quiet */${cell}_ASAP7_75t_$next]]
+      || [[ord::get_db] findMaster ${cell}_ASAP7_75t_$next] eq "NULL"} {
+    return {}
+  }
+  return [list ${cell}_ASAP7_75t_$next]
 }
 
 proc upsize_slow_drivers {fraction} {
@@ -512,6 +552,9 @@ proc upsize_slow_drivers {fraction} {
       }
       set driver_inst [$driver getInst]
       set larger [larger_masters [[$driver_inst getMaster] getName]]
+      if {![llength $larger]} {
+        set larger [faster_master [[$driver_inst getMaster] getName]]
+      }
       if {![llength $larger] || [[$driver_inst getMaster] getType] ne "CORE"} {
         lappend left $pin
         continue
@@ -530,7 +573,7 @@ proc upsize_slow_drivers {fraction} {
   # the limit that the checks read stays the cells' own
   set left [slew_violators $limit]
   foreach pin $left {
-    puts "eco: $pin stays over $limit ps of slew, with no larger driver to give"
+    puts "eco: $pin stays over $limit ps of slew, with no larger or faster driver to give"
   }
   set_max_transition 320 [current_design]
   return [list [dict size $resized] [llength $left]]

@@ -133,7 +133,11 @@ foreach row [$block getRows] {
   }
 }
 
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+# The top's taps are the partition's master, TAPCELL_ASAP7_75t_R. Sign-off
+# counts a well as tapped only by a tap whose master is placed at the top
+# level, and with TAPCELL_ASAP7_75t_L here S-top9 read 3,224 of the
+# partitions' n-wells as untapped, although each holds a partition tap.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 1.08 -halo_width_y 1.08
 
 # pins
