@@ -5,8 +5,8 @@ The MLSE margin monitor is delivered as one hardened top level,
 ``mlse_monitor``, that contains eight placements of the lane partition
 ``mlse_lane``. The chip places the top as a hard block of
 803.58 x 267.86 um and connects its signal pins, its supply straps and its
-bumps. The figures below come from the final layout V12 of the top and the
-partition built with it in ``make signoff`` MS6 (commit e66e86a), unless a
+bumps. The figures below come from the final layout V13 of the top and the
+partition built with it in ``make signoff`` MS7 (commit b2fc811), unless a
 row names another run.
 
 Outline and partitions
@@ -120,18 +120,18 @@ because their drops add.
    * - ``mlse_lane``
      - 1%
      - 0.966% on ``VDD``, 0.936% on ``VSS``
-     - S17
+     - S18
    * - ``mlse_monitor``, project drop check, 80.6 mW of each partition
        drawn at its fed crossings
      - 2%
-     - 0.55% on ``VDD``, 0.64% on ``VSS``
-     - ``make top-check-drop`` on V12 in MS6
+     - 0.56% on ``VDD``, 0.64% on ``VSS``
+     - ``make top-check-drop`` on V13 in MS7
    * - ``mlse_monitor``, sign-off model, each partition joined at one
        node
      - 2%
      - 2.61% on ``VDD``, 2.52% on ``VSS`` (open, a row of the sign-off
        command)
-     - S-top9 on V12
+     - S-top10 on V13
 
 Clocks
 ------
@@ -148,7 +148,7 @@ Both pins expect an ideal clock edge. The insertion delay inside the block
 runs from the pin to the registers. The clock pins of the partitions are
 balanced 40 ps after the mean arrival at the core registers of the top at SS.
 The ECO stage moves single partitions and registers from there. The table
-gives the arrivals of V12, extracted after the ECO stage (``vt_balance.txt``
+gives the arrivals of V13, extracted after the ECO stage (``vt_balance.txt``
 in the flow reports).
 
 .. list-table::
@@ -159,14 +159,14 @@ in the flow reports).
      - Mean arrival at SS (ps)
      - Mean arrival at FF (ps)
    * - ``clk``
-     - 5,540 core registers of the top (734.2 to 1,033.4 ps at SS)
-     - 795.8
+     - 5,540 core registers of the top (734.0 to 1,033.4 ps at SS)
+     - 795.7
      - 441.0
    * - ``clk``
      - registers of the eight partitions, with 352.6 ps (SS) and 224.8 ps
        (FF) inside the partition from its timing view
-     - 823.2 to 946.4
-     - 489.4 to 544.4
+     - 823.2 to 946.1
+     - 489.4 to 544.2
    * - ``axi_clk``
      - 1,384 AXI registers
      - 816.5
@@ -231,9 +231,9 @@ The block has 36 scan chains on ``scan_in`` and ``scan_out``. Chains 0 to 3
 belong to the top. Chain ``4 + 4i + c`` runs through chain ``c`` of lane
 ``i``. ``scan_en`` is the shift enable and the test enable of the clock
 gates. Each scan flop has an inverted output, and a chain therefore inverts
-once for each flop. The final netlist of V12 contains 66,968 scan flops, with
+once for each flop. The final netlist of V13 contains 66,968 scan flops, with
 1,382 on chain 0 and 1,867 on chain 35. These counts come from
-``tests/scan_shift.sh`` in MS6, which flushed all chains of the placed and
+``tests/scan_shift.sh`` in MS7, which flushed all chains of the placed and
 the final netlist.
 
 Views
@@ -289,8 +289,8 @@ Checks of the abstracts
 database. It checks the outline and the name, direction and shapes of each
 pin. It also checks the supply pins against the M5 straps and each routed
 shape against the LEF obstructions, and it checks that no layer above M5 is
-blocked. The check passes on the partition of MS6 (``make check-lane-lef``
-in MS6). The 234 signal pins and the 38 straps of each supply match, and all
+blocked. The check passes on the partition of MS7 (``make check-lane-lef``
+in MS7). The 234 signal pins and the 38 straps of each supply match, and all
 shapes on M1 to M5 lie inside the obstructions.
 
 ``make check-abstract`` times the routed top twice in the functional mode.
@@ -312,9 +312,9 @@ had a fast edge of 60 ps before, which read single pins of ``u_lane3`` up to
 4.3 ps better than flat timing. The views must be characterized again for a
 top whose tree gives the clock pin of a partition a slew outside this range.
 
-The table gives the check of the partition's views of MS6 against the
-hand-off of V12, run by ``scripts/check_abstract_timing.sh`` in ``make
-signoff`` MS6. All classes pass, and no pin reads better in the view than
+The table gives the check of the partition's views of MS7 against the
+hand-off of V13, run by ``scripts/check_abstract_timing.sh`` in ``make
+signoff`` MS7. All classes pass, and no pin reads better in the view than
 flat.
 
 .. list-table::
@@ -327,53 +327,53 @@ flat.
      - View worse than flat by at least (ps)
    * - Sample inputs
      - SS
-     - 16.6, 23.7
-     - 50.5, 58.5
+     - 16.9, 24.0
+     - 50.6, 58.6
      - 2.8 (``u_lane3/smp_data[3]`` setup)
    * - Sample inputs
      - FF
-     - 272.2, 277.2
-     - 27.0, 34.7
+     - 272.0, 276.9
+     - 27.1, 34.8
      - 2.2 (``u_lane3/smp_data[1]`` setup)
    * - Sample ready
      - SS
-     - 311.7, 326.1
-     - 210.5, 218.5
+     - 311.3, 325.8
+     - 210.4, 218.3
      - 2.8 (``u_lane3/smp_ready`` hold)
    * - Sample ready
      - FF
-     - 545.4, 555.1
+     - 545.7, 555.4
      - 119.7, 125.2
      - 2.2 (``u_lane3/smp_ready`` hold)
    * - Configuration and capture inputs
      - SS
-     - 69.9, 76.2
-     - 73.1, 84.8
+     - 70.5, 76.8
+     - 76.3, 88.1
      - 2.8 (``u_lane3/cfg_ref[20]`` setup)
    * - Configuration and capture inputs
      - FF
-     - 516.9, 522.5
-     - 27.0, 34.6
-     - 2.2 (``u_lane3/cfg_ref[27]`` setup)
+     - 517.3, 523.0
+     - 28.3, 36.0
+     - 2.1 (``u_lane3/cfg_ref[107]`` setup)
    * - Readout outputs
      - SS
-     - 84.2, 92.5
+     - 82.3, 90.6
      - 57.7, 65.5
      - 1.8 (``u_lane3/rd_data[11]`` hold)
    * - Readout outputs
      - FF
-     - 499.6, 505.2
+     - 498.5, 504.1
      - 28.5, 30.8
      - 1.7 (``u_lane3/rd_data[11]`` hold)
    * - Reset
      - SS
-     - 226.6, 229.5
+     - 226.6, 229.4
      - 193.8, 203.2
      - 2.9 (``u_lane3/rst_n`` setup)
    * - Reset
      - FF
-     - 709.5, 711.7
-     - 80.3, 88.4
+     - 709.4, 711.7
+     - 80.5, 88.7
      - 2.2 (``u_lane3/rst_n`` setup)
 
 Estimates

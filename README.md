@@ -10,73 +10,75 @@ file, capture schedulers and a readout engine, and eight placements of one
 hardened lane partition, `mlse_lane`, each with eight `fakeregfile_64x64`
 macros.
 
-![Routed top (V12): eight partitions and the band around the keep-out](runs/mlse_monitor/final_layout_ms6_small.png)
+![Routed top (V13): eight partitions and the band around the keep-out](runs/mlse_monitor/final_layout_ms7_small.png)
 
-The design is **not signed off**. `make signoff` MS6 rebuilt both levels
-from an empty build folder at commit e66e86a and ran every step (16 of 16
+The design is **not signed off**. `make signoff` MS7 rebuilt the top from
+its floorplan at commit b2fc811, kept the partition's stages of MS6 by their
+content hashes (their inputs were unchanged), and ran every step (16 of 16
 passed):
 
-- the lane partition is signed off: its sign-off run S17 reads SIGNOFF
-  PASS (28 checks), on the same layout as MS2 to MS5;
-- the top's sign-off run S-top9 on V12 reads SIGNOFF OPEN: 27 checks
+- the lane partition is signed off: its sign-off run S18 reads SIGNOFF
+  PASS (28 checks), on the same layout as MS2 to MS6;
+- the top's sign-off run S-top10 on V13 reads SIGNOFF OPEN: 28 checks
   pass, among them timing at every corner and mode, slew, clocks, DRC,
-  routing rules, the levels check and the locked limits, and two rows of
-  the sign-off command's own stay open in `signoff/pending`: static drop
-  (2.61% on VDD and 2.52% on VSS in the command's model, which joins each
-  partition at one node) and n-well taps (3,224, which it counts inside
-  the partitions). The project's checks that stand in for both pass on
-  V12 (0.55% and 0.64%; 0 of 6,074 islands untapped);
+  routing rules, LVS with its n-well taps, the levels check and the locked
+  limits. One row of the sign-off command's own stays open in
+  `signoff/pending`: static drop, 2.61% on VDD and 2.52% on VSS in the
+  command's model, which joins each partition at one node in the middle of
+  its supply straps. The project's drop check, which stands in for it,
+  reads 0.56% and 0.64% on V13;
 - flat timing across the hierarchy passes all 12 mode and corner checks,
   the partition's views pass the check against flat timing in all 10
   classes, and the scan shift flushes every chain of both final netlists.
 
-Release 1.0 is not tagged. The release runs of the sign-off command on
-MS6's layouts read SIGNOFF FAIL: the partition's S-rel5 on its mutant row
-alone (25 of 30), and the top's S-rel-top1 on the two open rows and on the
-levels check, which reads S-rel5. A release run admits no open row.
+Release 1.0 is not tagged. A release run admits no open row, and the top's
+drop row is open. The last release run of the top, S-rel-top1 on V12, read
+SIGNOFF FAIL on that row, on the n-well row that V13 mends and on the
+levels check; the partition's release runs read SIGNOFF FAIL on its mutant
+row in some runs (S-rel3 to S-rel6, 25 of 30).
 
 ## Targets and results
 
 Each figure names the run that gave it; the runs are listed in
-[runs/runs.rst](runs/runs.rst) with their commits and records. MS6 is
-`make signoff` in a clean clone with an empty build folder, at commit
-e66e86a throughout. The figures below come from MS6 unless a row names
-another run: S17 is its partition sign-off run, V12 its top layout and
-S-top9 the top's sign-off run, both run with `--record`. This README's
-commit differs from e66e86a only in documents and run records.
-"bench" is the sign-off command's bench check of both levels.
+[runs/runs.rst](runs/runs.rst) with their commits and records. MS7 is
+`make signoff` in a clean clone at commit b2fc811. The figures below come
+from MS7 unless a row names another run: S18 is its partition sign-off run,
+V13 its top layout and S-top10 the top's sign-off run, both run with
+`--record`. This README's commit differs from b2fc811 only in documents, the
+pending list and run records. "bench" is the sign-off command's bench check
+of both levels.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | lane +49.9 ps; top +6.2 ps in sign-off, +6.2 ps flat across the hierarchy | S17, S-top9, flat V12 |
-| Hold at every corner | met | lane +8.7 ps (worst corner, FF); top +6.0 ps (FF), shift +11.0 ps (SS); flat +6.0 ps (functional, FF) | S17, S-top9, flat V12 |
-| Modes | functional and scan shift | both met at both levels in sign-off and in flat timing (12 of 12 mode and corner checks) | S17, S-top9, flat V12 |
-| Uncertainty | 35 ps setup, 8 ps hold | in every SDC; sign-off's sdc check passes | S17, S-top9 |
-| Lane port delays | 440 ps | in the top's SDC; sign-off's constrained check passes | S-top9 |
-| AXI and `irq` delays | 1.25 ns against the AXI clock | in the top's SDC; sign-off's constrained check passes | S-top9 |
-| Slew | 320 ps | lane met; top met, worst 317.6 ps at SS (`wire11726/A`) | S17, S-top9 |
-| Clock slew and port-register skew | 60 ps at TT; 5% of the period | lane 48.6 ps, port skew 46.4 ps against 62.5 ps; top 46.6 ps; port skew 62.497 ps in `clk` (the core reset synchronizer, limit 62.5 ps) and 78.5 ps in `axi_clk` (limit 125 ps) at SS | S17, S-top9 |
-| SLVT share | at most 32% | lane 18.3%, top 5.2% of instances | `scripts/check_cells.py` in MS6 |
+| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | lane +49.9 ps; top +9.6 ps in sign-off, +9.6 ps flat across the hierarchy | S18, S-top10, flat V13 |
+| Hold at every corner | met | lane +8.7 ps (worst corner, FF); top +5.6 ps (FF), shift +11.5 ps (SS); flat +5.6 ps (functional, FF) | S18, S-top10, flat V13 |
+| Modes | functional and scan shift | both met at both levels in sign-off and in flat timing (12 of 12 mode and corner checks) | S18, S-top10, flat V13 |
+| Uncertainty | 35 ps setup, 8 ps hold | in every SDC; sign-off's sdc check passes | S18, S-top10 |
+| Lane port delays | 440 ps | in the top's SDC; sign-off's constrained check passes | S-top10 |
+| AXI and `irq` delays | 1.25 ns against the AXI clock | in the top's SDC; sign-off's constrained check passes | S-top10 |
+| Slew | 320 ps | lane met; top met, worst 317.6 ps at SS (`wire11726/A`, a clock net) | S18, S-top10 |
+| Clock slew and port-register skew | 60 ps at TT; 5% of the period | lane 48.6 ps, port skew 46.4 ps against 62.5 ps; top 46.6 ps, port skew 25.4 ps in `clk` (limit 62.5 ps) and 44.8 ps in `axi_clk` (limit 125 ps) at SS | S18, S-top10 |
+| SLVT share | at most 32% | lane 18.3%, top 5.3% of instances | `scripts/check_cells.py` in MS7 |
 | Starting utilization, partition | 50% | 50.0% | L3 |
-| Channels between partitions | at most 10 um | 9.99 um between rows, 9.98 um between columns | `make top-check-floorplan` in MS6 |
-| Keep-out | about 5% of the outline | 103.73 um square, 5.00% | `make top-check-floorplan` in MS6 |
-| Static drop, partition | 1% (its share of 3%) | 0.966% on VDD, 0.936% on VSS | S17 |
-| Static drop, top | 2% (its share of 3%) | sign-off's model 2.61% on VDD and 2.52% on VSS, with each partition joined at one node (open, a row of the command's own); the project's check with each partition's 80.6 mW drawn at its fed crossings 0.55% and 0.64% | S-top9, `make top-check-drop` in MS6 |
+| Channels between partitions | at most 10 um | 9.99 um between rows, 9.98 um between columns | `make top-check-floorplan` in MS7 |
+| Keep-out | about 5% of the outline | 103.73 um square, 5.00% | `make top-check-floorplan` in MS7 |
+| Static drop, partition | 1% (its share of 3%) | 0.966% on VDD, 0.936% on VSS | S18 |
+| Static drop, top | 2% (its share of 3%) | sign-off's model 2.61% on VDD and 2.52% on VSS, with each partition joined at one node (open, a row of the command's own); the project's check with each partition's 80.6 mW drawn at its fed crossings 0.56% and 0.64% | S-top10, `make top-check-drop` in MS7 |
 | Updates a lane a cycle | 4 | 4.0 at both levels | bench |
 | Dropped updates | 0 | 0 | bench |
-| Update latency after the survivor exit | at most 6 cycles | 4 | `tests/lane_latency.sh` in MS6, bench |
-| Withdrawn macro in any netlist | none | none in 159 files of both levels | `make check-withdrawn-all` in MS6 |
-| Reset at power-up | every register reset before use | the top's testbench from a random initial state passes at 8 of 8 seeds; sign-off's gate simulation passes (14 of 14) | `tests/top_power_up.sh` in MS6, S-top9 |
-| Scan shift through every chain | every chain flushes | lane 8 of 8; top 36 of 36 chains on V12's placed and final netlists (72 of 72) | `tests/scan_shift.sh` in MS6 |
-| DRC, LVS of the lane | clean | clean in its own sampled DRC and traced LVS | S17 |
-| DRC, LVS of the top | clean | DRC clean in sign-off's sampled windows (438 of 2,187); routing rules and traced wires pass; LVS the n-well taps, a row of the command's own (the project's wells check passes: 0 of 6,074 islands untapped) | S-top9, `make top-check-wells` in MS6 |
-| Lane size | about 26,000 cells | 47,148 synthesized; planned size corrected to 48,000 | S17 |
-| Top size | about 14,000 cells | 18,632 synthesized | S-top9 |
-| Outline | 3:1 | 803.58 x 267.86 um, 215,247 um2 (goal 215,250); lane 18,317 um2 (goal 18,320) | `make top-check-floorplan` in MS6, S17 |
+| Update latency after the survivor exit | at most 6 cycles | 4 | `tests/lane_latency.sh` in MS7, bench |
+| Withdrawn macro in any netlist | none | none in 159 files of both levels | `make check-withdrawn-all` in MS7 |
+| Reset at power-up | every register reset before use | the top's testbench from a random initial state passes at 8 of 8 seeds; sign-off's gate simulation passes (14 of 14) | `tests/top_power_up.sh` in MS7, S-top10 |
+| Scan shift through every chain | every chain flushes | lane 8 of 8; top 36 of 36 chains on V13's placed and final netlists (72 of 72) | `tests/scan_shift.sh` in MS7 |
+| DRC, LVS of the lane | clean | clean in its own sampled DRC and traced LVS | S18 |
+| DRC, LVS of the top | clean | DRC clean in sign-off's sampled windows (438 of 2,187); routing rules, traced wires and n-well taps pass (0 untapped) | S-top10 |
+| Lane size | about 26,000 cells | 47,148 synthesized; planned size corrected to 48,000 | S18 |
+| Top size | about 14,000 cells | 18,632 synthesized | S-top10 |
+| Outline | 3:1 | 803.58 x 267.86 um, 215,247 um2 (goal 215,250); lane 18,317 um2 (goal 18,320) | `make top-check-floorplan` in MS7, S18 |
 
 Macro timing and power rest on the macro's typical-only abstract view, so
 those figures are estimates. The lane's sign-off power is 80.7 mW on the
-workload (S17), against the 34 mW planned, and the top's 651.4 mW (S-top9).
+workload (S18), against the 34 mW planned, and the top's 651.4 mW (S-top10).
 
 ## Status
 
@@ -97,37 +99,40 @@ Closed:
 - the RTL of both levels, the reference model, the generated cases and both
   self-checking testbenches, whose coverage and mutants the sign-off
   command judges;
-- the lane partition: signed off (S13 to S17 and the release run S-rel2,
+- the lane partition: signed off (S13 to S18 and the release run S-rel2,
   all SIGNOFF PASS, one layout);
 - both levels from the checkout to GDS and hand-off views in one
-  `make signoff` (MS6: 16 of 16 steps, both sign-off runs recorded in
-  `runs/signoff.csv`);
-- the top on V12: every timing, slew, clock, DRC, routing, levels and
-  limits item of sign-off (S-top9), flat timing at all 12 mode and corner
-  checks, the scan shift of all 36 chains, the gate simulation;
+  `make signoff` (MS6 from an empty build folder, 16 of 16 steps; MS7 with
+  the partition kept, 16 of 16), both sign-off runs recorded in
+  `runs/signoff.csv`;
+- the top on V13: every timing, slew, clock, DRC, routing, LVS (n-well taps
+  included), levels and limits item of sign-off (S-top10), flat timing at
+  all 12 mode and corner checks, the scan shift of all 36 chains, the gate
+  simulation;
 - the partition's timing views against flat timing: 10 of 10 classes on
-  V12 (`scripts/check_abstract_timing.sh` in MS6);
-- the project's checks that stand in for two sign-off items that cannot
-  judge a partition at the top: static drop (`make top-check-drop`) and
-  n-well taps (`make top-check-wells`);
+  V13 (`scripts/check_abstract_timing.sh` in MS7);
+- the project's drop check, which stands in for the command's drop row
+  (`make top-check-drop`), and its n-well check (`make top-check-wells`),
+  which stood in for the command's n-well row until V13;
 - the hand-off views (`make handoff`) and the partition's LEF check.
 
 Open:
 
-- static drop at the top and n-well taps, rows of the command's own in
-  `signoff/pending`, which joins each partition at one node and traces a
-  partition to its pins only. They read the same in S-top9 as in S-top8,
-  and the project's checks that stand in pass on V12. While they stand,
-  the top reads SIGNOFF OPEN and cannot pass a release run;
+- static drop at the top, a row of the command's own in `signoff/pending`:
+  the command joins each partition at one node in the middle of its supply
+  straps, and most of its 2.61% lies on the partition's own straps between
+  that node and the top's via stacks. Three grids were read on V13's
+  floorplan (2.50%, 1.92% and 2.18% on VDD), and none leaves margin at the
+  final layout. While the row stands, the top reads SIGNOFF OPEN and cannot
+  pass a release run;
 - release 1.0, for that reason;
 - the partition's mutant bar, a row of the command's own in
   `signoff/pending`: 26 of 30 in every full sign-off run with six jobs
-  (S17 too), 25 of 30 in the mutant group alone in `make ci` and in the
-  release runs S-rel3 and S-rel4, as its bounded proof decides one more
+  (S18 too), 25 of 30 in the mutant group alone in `make ci` and in the
+  release runs S-rel3 to S-rel6, as its bounded proof decides one more
   survivor or not;
-- two margins on V12 are thin: the core reset synchronizer's port-register
-  skew in `clk` (62.497 ps against 62.5 ps) and the worst slew (317.6 ps
-  against 320 ps);
+- the worst slew on V13 is 317.6 ps against 320 ps, on a clock net that the
+  ECO stage's slew repair leaves alone;
 - the reference model's check of a 1+0.9D target whose rounding gives two
   symbol pairs the same level (`signoff/pending`).
 
