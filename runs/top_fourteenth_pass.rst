@@ -147,7 +147,12 @@ fall on the 1.36 um of strap down to the nearest via stack (2.9 ohm), 3.1 mV
 in the M5 to M8 stack, 0.1 mV on M8 and 5.3 mV on M9 from the bump.
 
 Three grids were read with the drop stage on that floorplan, at 80.6 mW a
-partition:
+partition. The two trials ran the drop stage on edited copies of
+``flow/mlse_monitor/pdn.tcl``: the first with ``-max_rows 24`` on the
+partitions' M5 to M8 connection, the second with the regular M8 pairs moved
+half a pitch and a second M8 stripe set of 0.48 um straps, 0.1 um apart, on
+each partition row's middle. The copies are not committed.
+
 
 .. list-table::
    :header-rows: 1
