@@ -63,6 +63,18 @@ for engines in 3 6; do
   else
     result "rate, $engines engines ($beats beats, $updates updates a cycle)" FAIL
   fi
+
+  # the lane bench predicts the survivor exit only at four engines, so the
+  # latency bench measures it here: a run that prints no figure fails
+  tests/lane_latency.sh $engines > "$build/latency.log" 2>&1
+  status=$?
+  latency=$(figure update_latency_max "$build/latency.log")
+  if [ $status -eq 0 ] && within "$latency" 0 6; then
+    result "update latency, $engines engines (${latency:-none} cycles)" pass
+  else
+    result "update latency, $engines engines (${latency:-none} cycles)" FAIL
+    grep FAIL "$build/latency.log"
+  fi
 done
 
 echo "$passed passed, $failed failed"

@@ -604,9 +604,12 @@ module mlse_lane_tb;
     $display("FIGURE updates_per_cycle %0.3f", real'(design_total) / real'(window_cycles));
     $display("FIGURE dropped_updates %0d", dropped);
     $display("FIGURE beats_per_cycle %0.3f", real'(window_beats) / real'(window_cycles));
-    // the exit time is predicted for the design's four engines only
+    // the exit time is predicted for the design's four engines only; at
+    // other counts tests/lane_engines.sh measures it with the latency bench
     if (NUM_ENGINES == 4) begin
       $display("FIGURE update_latency_max %0d", latency_worst);
+    end else begin
+      $display("update latency not measured by this bench at %0d engines", NUM_ENGINES);
     end
     if (NUM_ENGINES == 4 && latency_worst < 0) begin
       fail("no update latency measured in the workload");

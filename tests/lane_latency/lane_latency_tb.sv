@@ -3,7 +3,14 @@ module lane_latency_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
+`ifdef LANE_ENGINES
+  localparam int ENGINES = `LANE_ENGINES;
+`else
   localparam int ENGINES = 4;
+`endif
+  // an engine decodes one sample a cycle and a beat brings four, so the
+  // lane counts min(ENGINES, 4) events a cycle while its window is open
+  localparam int RATE = ENGINES < 4 ? ENGINES : 4;
   localparam int BEATS = 3840;
   localparam int WINDOW = 3200;
 
@@ -25,7 +32,7 @@ module lane_latency_tb;
   int limit = 6;
   longint cycle = 0;
 
-  mlse_lane dut (
+  mlse_lane #(.NUM_ENGINES(ENGINES)) dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .smp_data      (smp_data),
@@ -57,6 +64,7 @@ module lane_latency_tb;
   longint worst [ENGINES];
   longint exits [ENGINES];
   longint writes [ENGINES];
+  longint matched [ENGINES];
   int unmatched [ENGINES];
 
   for (genvar engine = 0; engine < ENGINES; engine++) begin : g_probe
@@ -69,6 +77,7 @@ module lane_latency_tb;
       worst[engine] = 0;
       exits[engine] = 0;
       writes[engine] = 0;
+      matched[engine] = 0;
       unmatched[engine] = 0;
     end
 
@@ -84,6 +93,7 @@ module lane_latency_tb;
         end else begin
           longint taken;
           taken = pending.pop_front();
+          matched[engine] += 1;
           if (cycle - taken > worst[engine]) begin
             worst[engine] = cycle - taken;
           end
@@ -97,6 +107,7 @@ module lane_latency_tb;
     longint total_exits;
     longint total_writes;
     longint total_unmatched;
+    longint total_matched;
     longint latency;
     void'($value$plusargs("limit=%d", limit));
     $readmemh("tests/cases/noisy0/beats.hex", beats);
@@ -138,24 +149,32 @@ module lane_latency_tb;
     total_exits = 0;
     total_writes = 0;
     total_unmatched = 0;
+    total_matched = 0;
     latency = 0;
     for (int engine = 0; engine < ENGINES; engine++) begin
       total_exits += exits[engine];
       total_writes += writes[engine];
       total_unmatched += unmatched[engine];
+      total_matched += matched[engine];
       if (worst[engine] > latency) begin
         latency = worst[engine];
       end
     end
-    $display("exits %0d writes %0d unmatched %0d", total_exits, total_writes, total_unmatched);
-    $display("FIGURE update_latency_max %0d", latency);
-    if (total_exits != WINDOW * ENGINES || total_exits != total_writes || total_unmatched != 0) begin
+    $display("engines %0d exits %0d writes %0d unmatched %0d", ENGINES, total_exits, total_writes,
+             total_unmatched);
+    if (total_matched > 0) begin
+      $display("FIGURE update_latency_max %0d", latency);
+    end
+    if (total_exits != WINDOW * RATE || total_exits != total_writes || total_unmatched != 0) begin
       $display("FAIL counts: every counted exit needs one write");
       failed++;
     end else begin
       $display("pass counts");
     end
-    if (latency > limit) begin
+    if (total_matched == 0) begin
+      $display("FAIL latency: no exit was matched to a write, so none was measured");
+      failed++;
+    end else if (latency > limit) begin
       $display("FAIL latency %0d cycles over the limit of %0d", latency, limit);
       failed++;
     end else begin
