@@ -156,7 +156,8 @@ Lane partition ports
    * - ``cap_idle``
      - 1
      - out
-     - No clear is running and no counted event is waiting for its write
+     - No clear is running and no counted event is waiting for its write.
+       High after every edge that samples ``rst_n`` low.
    * - ``rd_req``, ``rd_addr``
      - 1, 7
      - in
@@ -209,9 +210,10 @@ Partition timing
 segment. A
 beat accepted on the edge that samples ``cap_clear`` counts as accepted before
 the capture started. ``cap_clear`` is legal only while ``cap_idle`` is high and
-``cap_enable`` is low. ``rd_req`` is legal only while ``cap_idle`` is high and
-``cap_enable`` is low, and a read during a clear or a counted segment returns
-unspecified data.
+``cap_enable`` is low, and ``cap_enable`` must stay low from ``cap_clear``
+until ``cap_idle`` is high again. ``rd_req`` is legal only while ``cap_idle``
+is high and ``cap_enable`` is low, and a read during a clear or a counted
+segment returns unspecified data.
 
 ``cap_stop`` may come at any time and acts on the edge that samples it. A beat
 accepted on that edge is discarded, and segment 0 begins with the next
@@ -378,32 +380,38 @@ core domain is in reset, where it has no effect. A lane that waits for the
 readout engine counts as in readout. A stop bit for a capturing lane ends
 the capture as described in the specification (Capture and readout) and sets
 ``incomplete`` with ``done``. A stop for a lane that is idle, in readout or
-done has no effect. A stop that the core sees in the same cycle as the drain
-of the last counted segment ends is taken, and the result is marked
-incomplete.
+done has no effect. A stop whose edge 3 (see Command timing) is at or before
+the first edge at which the drained lane shows ``cap_idle`` high is taken, and
+the result is marked incomplete.
 
 Command timing
 ~~~~~~~~~~~~~~
 
 Cycles are core cycles, counted from the edge that completes both the address
-and the data handshake of the ``CONTROL`` write (edge 0). The partition samples
-``cap_clear`` at edge 4 and copies its configuration there. The window then
-covers the beats accepted at edges 71 to ``70 + DWELL``. A segment whose
-first beat is accepted at one of these edges is counted if the rule of the
-specification (Counted segments) allows it, and a dwell of 0 counts nothing.
+and the data handshake of the ``CONTROL`` write (edge 0). The capture
+scheduler acts on a start or stop at edge 3, and the partition samples
+``cap_clear`` and ``cap_stop`` at edge 4 and copies its configuration with
+the clear. The window then covers the beats accepted at edges 71 to
+``70 + DWELL``. A segment whose first beat is accepted at one of these edges
+is counted if the rule of the specification (Counted segments) allows it, and
+a dwell of 0 counts nothing.
 
 ``done`` rises 139 cycles after the first edge at which the drained lane
 shows ``cap_idle`` high. This time covers one grant cycle, 128 reads, the
 read latency of the partition, the two registers of the column stage, and
 the reduction pipeline. Each lane that the readout engine serves first adds
-another 139 cycles. The results are written before ``done`` rises. ``done``
-is held for at least two core cycles, so that the AXI side sees every rise
-even when the lane is started again at once.
+another 139 cycles. Each raw counter read that the core issues during a
+readout delays that readout, and the lanes waiting behind it, by one cycle.
+The results are written before ``done`` rises. ``done`` is held for at least
+two core cycles, so that the AXI side sees every rise even when the lane is
+started again at once.
 
 Raw counter reads
 ~~~~~~~~~~~~~~~~~
 
 A read of ``RAW_LOW`` or ``RAW_HIGH`` passes through the partition's read port.
+A raw read reaches the core at the fifth core edge after its address
+handshake.
 It returns ``SLVERR`` and 0 when the lane is busy, when a start of the same
 lane reaches the core in the same cycle, when the core domain is in reset,
 and when the core domain enters reset while the read waits for it. A start
@@ -413,10 +421,11 @@ has returned.
 Interrupt
 ~~~~~~~~~
 
-``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. A bit of
-``IRQ_STATUS`` is set in the AXI cycle after the AXI domain sees ``done`` of
-its lane rise. When a set and a write-1 clear of the same bit meet, the set
-wins.
+``irq`` is a register that follows ``IRQ_STATUS & IRQ_ENABLE`` one AXI cycle
+later. A bit of ``IRQ_STATUS`` is set on the AXI edge after the first one that
+samples ``done`` of its lane high. A register write takes effect on the AXI
+edge after its handshake. A set on that edge wins over a write-1 clear of the
+same bit.
 
 Accesses
 ~~~~~~~~
@@ -425,26 +434,29 @@ The slave takes one read and one write at a time. A write needs both its
 address and its data, which may come in either order or together. When the
 read address is accepted in the cycle that completes a write, the write is
 performed first, so the read returns the value that the write leaves.
+``N`` is the AXI edge, counted from the handshake edge, on which the valid
+output rises.
 
 .. list-table::
    :header-rows: 1
 
    * - Access
-     - Response valid, in AXI cycles after the handshake
+     - Response valid, ``N``
    * - Register write
      - 1, after the later of the address and the data
    * - ``CONTROL`` write
-     - 2
+     - 2 with all four strobes and a start or stop bit, otherwise 1
    * - Read, other than a raw counter
      - 2
    * - Raw counter read
-     - 7, longer while the readout engine reads another lane, and never
-       more than 64
+     - 7, or 2 to 7 when answered ``SLVERR``
 
 Results and ``STATUS`` are core-domain state that AXI reads directly. A read
 of the results of a lane while it is capturing or in readout returns
 unspecified data. A result read returns the entry as it stands after the first
-core edge that follows the address handshake.
+core edge that follows the address handshake. A ``STATUS`` read returns the
+state as it stands after the third core edge that follows the address
+handshake.
 
 Resets of one domain
 --------------------
@@ -475,7 +487,9 @@ accepts a transfer while the logic behind it is in reset.
        Running captures and readouts go on with their copies and finish
        normally, and a lane that is already done raises no new interrupt.
        A raw read in flight is cancelled, and no response from before the
-       reset is ever returned. The first access after the reset is served
+       reset is ever returned. A ``CONTROL`` write is carried out when
+       ``s_axi_aresetn`` is still high on the AXI edge after its handshake,
+       and dropped otherwise. The first access after the reset is served
        normally.
    * - Access in the first cycle after a reset
      - Served normally, with the ready outputs possibly low for a bounded
