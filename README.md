@@ -44,8 +44,8 @@ Each figure names the run that gave it; the runs are listed in
 `make signoff` in a clean clone at commit b2fc811. The figures below come
 from MS7 unless a row names another run: S18 is its partition sign-off run,
 V13 its top layout and S-top10 the top's sign-off run, both run with
-`--record`. This README's commit differs from b2fc811 only in documents, the
-pending list and run records. "bench" is the sign-off command's bench check
+`--record`. This README's commit differs from b2fc811 only in documents,
+tests, the pending list and run records. "bench" is the sign-off command's bench check
 of both levels.
 
 | Target | Requirement | Measured | Run |
@@ -66,7 +66,7 @@ of both levels.
 | Static drop, top | 2% (its share of 3%) | sign-off's model 2.61% on VDD and 2.52% on VSS, with each partition joined at one node (open, a row of the command's own); the project's check with each partition's 80.6 mW drawn at its fed crossings 0.56% and 0.64% | S-top10, `make top-check-drop` in MS7 |
 | Updates a lane a cycle | 4 | 4.0 at both levels | bench |
 | Dropped updates | 0 | 0 | bench |
-| Update latency after the survivor exit | at most 6 cycles | 4 | `tests/lane_latency.sh` in MS7, bench |
+| Update latency after the survivor exit | at most 6 cycles | 4 with four engines; 4 with three and with six | `tests/lane_latency.sh` in MS7, bench; `tests/lane_engines.sh` at e03af0a |
 | Withdrawn macro in any netlist | none | none in 159 files of both levels | `make check-withdrawn-all` in MS7 |
 | Reset at power-up | every register reset before use | the top's testbench from a random initial state passes at 8 of 8 seeds; sign-off's gate simulation passes (14 of 14) | `tests/top_power_up.sh` in MS7, S-top10 |
 | Scan shift through every chain | every chain flushes | lane 8 of 8; top 36 of 36 chains on V13's placed and final netlists (72 of 72) | `tests/scan_shift.sh` in MS7 |
@@ -99,6 +99,8 @@ Closed:
 - the RTL of both levels, the reference model, the generated cases and both
   self-checking testbenches, whose coverage and mutants the sign-off
   command judges;
+- the update latency at three and six engines, measured by the latency
+  bench from `tests/lane_engines.sh`;
 - the lane partition: signed off (S13 to S18 and the release run S-rel2,
   all SIGNOFF PASS, one layout);
 - both levels from the checkout to GDS and hand-off views in one
