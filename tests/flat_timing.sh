@@ -108,7 +108,7 @@ for session in "SS func" "SS shift" "TT func" "TT shift" "FF func" "FF shift"; d
     timeout 3600 sta -no_splash -exit tests/flat_timing/flat_timing.tcl > "$log" 2>&1
   status=$?
   echo "$name: $(($(date +%s) - start)) s, log $log"
-  grep -E '^(worst (setup|hold) path|[0-9]+ drivers have no parasitics)' "$log" | sed 's/^/  /'
+  grep -E '^(worst (setup|hold) path|crossing |[0-9]+ drivers have no parasitics)' "$log" | sed 's/^/  /'
 
   for check in setup hold; do
     item=${mode}_${check}_$corner

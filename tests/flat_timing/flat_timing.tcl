@@ -93,3 +93,21 @@ foreach check {setup hold} delay {max min} {
   set violators [sta::endpoint_violation_count $delay]
   puts [format "result %s %s %s slack %.3f violators %d" $check $mode $::env(CORNER) $slack $violators]
 }
+
+# Worst path of each check across the two functional clocks, for the skew
+# that the integration notes allow between the clock pins. Reported only.
+if {$mode eq "func"} {
+  foreach {from to} {clk axi_clk axi_clk clk} {
+    foreach check {setup hold} delay {max min} {
+      set path [lindex [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
+        -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+      if {$path eq ""} {
+        puts "crossing $check $from to $to: no path"
+        continue
+      }
+      puts [format "crossing %s %s to %s slack %.3f from %s to %s" $check $from $to \
+        [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
