@@ -140,9 +140,44 @@ Clocks
 AXI clock, which must be divided by two from the same source and rise with a
 rising edge of ``clk`` at the pins. The constraints of the top declare it
 as a clock generated from ``clk`` at its port, with no latency of its own.
-Each crossing between the domains is a timed path without a synchronizer.
-Any skew between the two pins is therefore taken from those paths. In scan
-shift both pins carry one 100 MHz scan clock.
+Each crossing between the domains is a timed path without a synchronizer,
+and sign-off times it with the two edges aligned at the pins. Any skew
+between the pins is therefore taken from the slack of those paths, beyond the
+uncertainty that the constraints hold back (35 ps for setup, 8 ps for hold).
+In scan shift both pins carry one 100 MHz scan clock.
+
+The skew that the crossings allow, with late meaning ``s_axi_aclk`` after
+``clk``, comes from the worst path of each check in each direction in the
+flat timing of V14, the final layout of ``make signoff`` MS8, which repeats
+the stage figures of V13. Its sign-off run S-top11 reads the same worst setup
+and hold slack (+9.6 ps at SS, +5.6 ps at FF), but lists one path per
+endpoint, and two of these paths lie behind a worse path of one clock at
+their endpoint, so the figures come from the flat timing's report by clock
+pair (``tests/flat_timing.sh``, ``runs/mlse_monitor/clock_crossings_v14.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Early (ps)
+     - Late (ps)
+     - Paths that bound it
+   * - SS
+     - 59.1
+     - 11.2
+     - early: setup from ``clk`` to ``axi_clk`` (59.1 ps); late: setup from
+       ``axi_clk`` to ``clk`` (11.2 ps)
+   * - FF
+     - 12.8
+     - 24.4
+     - early: hold from ``axi_clk`` to ``clk`` (12.8 ps); late: hold from
+       ``clk`` to ``axi_clk`` (24.4 ps)
+
+The chip must therefore hold ``s_axi_aclk`` within 12.8 ps before and
+11.2 ps after ``clk`` at the pins at every corner. This is smaller than a
+chip clock tree can be relied on to hold between two pins across corners, so
+both pins need one source and matched routes, timed against these figures in
+the chip's own clock tree analysis.
 
 Both pins expect an ideal clock edge. The insertion delay inside the block
 runs from the pin to the registers. The clock pins of the partitions are
