@@ -1315,6 +1315,36 @@ area over the core.
      - not routed
      - not routed
      - as R13
+   * - MS8, S19 (lane)
+     - 6104fa5
+     - ``mlse_lane``
+     - ``make signoff`` in a clean clone with an empty build folder on a new machine (RTL and scripts of b2fc811); the partition equals MS7's; S19 SIGNOFF OPEN, 27 checks pass, the mutant row open at 25 of 30 (two survivors proved equivalent)
+     - +49.9
+     - 0
+     - +8.7
+     - 0
+     - clean in its windows
+     - 18,317 (die)
+   * - MS8, V14 (top)
+     - 6104fa5
+     - ``mlse_monitor``
+     - the top from synthesis to GDS: every stage figure equals V13's (global route -21.8 ps, ECO rounds, final +9.6 ps and +5.6 ps, no vt swap); flat timing 12 of 12, scan shift 72 of 72, drop check 0.56% and 0.64%; crossings by clock pair read by hand with the flat check of ee4e40a
+     - +9.6
+     - 0
+     - +5.6
+     - 0
+     - 0 router markers
+     - as R13
+   * - S-top11 (top)
+     - 6104fa5
+     - ``mlse_monitor``
+     - the top's sign-off run in MS8 on V14, seven jobs, ``--record``: SIGNOFF OPEN, 27 checks pass; open are the command's drop row (2.61% and 2.52%) and levels, which follows S19; other figures as S-top10
+     - +9.6
+     - 0
+     - +5.6
+     - 0
+     - clean in its windows (438 of 2,187)
+     - as R13
 
 Synthesis cell counts against the requirements' estimates: the lane 47,148
 against 26,000 (commit 9550848), the top's own logic 17,771 against 14,000
@@ -1325,5 +1355,5 @@ macros), ``lane_place.rst`` (L1 and L2), ``lane_clock_tree.rst`` (C1 to C4), ``l
 ``lane_signoff.rst`` (S1), ``lane_second_pass.rst`` (L3 to S3), ``top_floorplan_place.rst`` (T1),
 ``top_clock_tree.rst`` (C1 to C5 of the top), ``top_route.rst`` (G1 to G4, T2 and T3),
 ``top_second_pass.rst`` (S4, T4 to G8, F1 to F3, N1), ``top_third_pass.rst`` (J1, P1 to P9, R1 of
-the top), ``top_fourth_pass.rst`` (S5, T6, C7 and R2 of the top, J2 to J5, K1 to K4, T7, C8 and R3 of the top), ``top_fifth_pass.rst`` (T8 to R7 of the top and what followed), ``top_sixth_pass.rst`` (D4, E1 to E3, V1, S-top1 and the flat timing and scan shift runs on V1), ``top_seventh_pass.rst`` (X1, C13, C14, R9, D5, V2 and P8), ``top_eighth_pass.rst`` (S6, S7, P9, C15 to C21, R10 to R15, D6), ``top_ninth_pass.rst`` (D7, E5, V3, S-top3, S8, R16 to V4 and S-top4), ``top_tenth_pass.rst`` (S9, S10, R17 to V8, S-top5 to S-top7), ``top_eleventh_pass.rst`` (V9, S-v9, MS1 to MS4, V10, S11 to S14, S-top8 and the release runs), ``top_twelfth_pass.rst`` (R4a to R4c, S-r4a, S-r4c, MS5, S15, S16, V11, S-v11, S-rel3, S-rel4 and the sizing trial R5s), ``top_thirteenth_pass.rst`` (the result store's reset register, MS6, S17, V12, S-top9 and the release runs of MS6), ``top_fourteenth_pass.rst`` (the tap master and the ECO stage's port-register and slew rules, MS7, S18, V13, S-top10, PG1, PG2 and the release run S-rel6). The lane's R3 slack is the flow's own, with ``scan_en``
+the top), ``top_fourth_pass.rst`` (S5, T6, C7 and R2 of the top, J2 to J5, K1 to K4, T7, C8 and R3 of the top), ``top_fifth_pass.rst`` (T8 to R7 of the top and what followed), ``top_sixth_pass.rst`` (D4, E1 to E3, V1, S-top1 and the flat timing and scan shift runs on V1), ``top_seventh_pass.rst`` (X1, C13, C14, R9, D5, V2 and P8), ``top_eighth_pass.rst`` (S6, S7, P9, C15 to C21, R10 to R15, D6), ``top_ninth_pass.rst`` (D7, E5, V3, S-top3, S8, R16 to V4 and S-top4), ``top_tenth_pass.rst`` (S9, S10, R17 to V8, S-top5 to S-top7), ``top_eleventh_pass.rst`` (V9, S-v9, MS1 to MS4, V10, S11 to S14, S-top8 and the release runs), ``top_twelfth_pass.rst`` (R4a to R4c, S-r4a, S-r4c, MS5, S15, S16, V11, S-v11, S-rel3, S-rel4 and the sizing trial R5s), ``top_thirteenth_pass.rst`` (the result store's reset register, MS6, S17, V12, S-top9 and the release runs of MS6), ``top_fourteenth_pass.rst`` (the tap master and the ECO stage's port-register and slew rules, MS7, S18, V13, S-top10, PG1, PG2 and the release run S-rel6), ``top_fifteenth_pass.rst`` (MS8, S19, V14, S-top11, the crossings by clock pair and the update latency at three and six engines). The lane's R3 slack is the flow's own, with ``scan_en``
 free and in-session extraction, and reads hold 35 ps worse than sign-off's.

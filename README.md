@@ -31,6 +31,13 @@ passed):
   the partition's views pass the check against flat timing in all 10
   classes, and the scan shift flushes every chain of both final netlists.
 
+`make signoff` MS8 repeated MS7 at commit 6104fa5 (the same RTL and
+scripts) from an empty build folder on a new machine, 16 of 16 steps. Every
+stage figure of both levels equals MS7's, and the top's V14 equals V13. Its
+sign-off runs read SIGNOFF OPEN at both levels: the partition's S19 on its
+mutant row alone (25 of 30, where S18 read 26), and the top's S-top11 on the
+drop row and on the levels row, which follows S19.
+
 Release 1.0 is not tagged. A release run admits no open row, and the top's
 drop row is open. The last release run of the top, S-rel-top1 on V12, read
 SIGNOFF FAIL on that row, on the n-well row that V13 mends and on the
@@ -95,14 +102,17 @@ Closed:
 
 - the specification, the interface, the design review, the rebank note and
   the integration notes (`doc/`), each read once against the project's
-  writing style;
+  writing style; the interface's rules at the ports and the notes' allowed
+  skew between the clock pins (12.8 ps early, 11.2 ps late, from the flat
+  timing's report by clock pair on V14) as of commit e5f47b8;
 - the RTL of both levels, the reference model, the generated cases and both
   self-checking testbenches, whose coverage and mutants the sign-off
   command judges;
 - the update latency at three and six engines, measured by the latency
   bench from `tests/lane_engines.sh`;
 - the lane partition: signed off (S13 to S18 and the release run S-rel2,
-  all SIGNOFF PASS, one layout);
+  all SIGNOFF PASS, one layout); S19 in MS8 reads SIGNOFF OPEN on the same
+  layout, on the mutant row alone;
 - both levels from the checkout to GDS and hand-off views in one
   `make signoff` (MS6 from an empty build folder, 16 of 16 steps; MS7 with
   the partition kept, 16 of 16), both sign-off runs recorded in
@@ -129,10 +139,11 @@ Open:
   pass a release run;
 - release 1.0, for that reason;
 - the partition's mutant bar, a row of the command's own in
-  `signoff/pending`: 26 of 30 in every full sign-off run with six jobs
-  (S18 too), 25 of 30 in the mutant group alone in `make ci` and in the
+  `signoff/pending`: 26 of 30 in the full sign-off runs with six jobs up to
+  S18, 25 of 30 in S19, in the mutant group alone in `make ci` and in the
   release runs S-rel3 to S-rel6, as its bounded proof decides one more
-  survivor or not;
+  survivor or not. Where it reads 25, the top's levels row is open too
+  (S-top11);
 - the worst slew on V13 is 317.6 ps against 320 ps, on a clock net that the
   ECO stage's slew repair leaves alone;
 - the reference model's check of a 1+0.9D target whose rounding gives two
